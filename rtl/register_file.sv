@@ -277,8 +277,11 @@ module register_file (
         end
     end
 
+    // The write response code is reset so that bresp is known from reset on
     always_ff @(posedge aclk) begin
-        if (write_response)
+        if (!rst_n)
+            write_error <= 1'b0;
+        else if (write_response)
             write_error <= immediate ? refused : finish_error;
     end
 
