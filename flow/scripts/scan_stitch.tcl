@@ -9,6 +9,8 @@ set flop_pattern  sg13g2_sdfrbp_*
 set buffer_master [$db findMaster sg13g2_buf_1]
 
 # Chain ports
+# SCAN_CHAIN_CLOCKS names the clock port of each stitched chain, in chain
+# order. Without it every chain takes flops of any clock.
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
     if {[$block findBTerm "scan_out\[$chains\]"] eq "NULL"} {
@@ -18,6 +20,15 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
 }
 if {$chains == 0} {
     error "scan_stitch: the block has no scan_in ports"
+}
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+    set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+    if {[llength $chain_clocks] > $chains} {
+        error "scan_stitch: [llength $chain_clocks] chain clocks for $chains chains"
+    }
+    set chains [llength $chain_clocks]
+} else {
+    set chain_clocks [lrepeat $chains *]
 }
 
 # Enable net
@@ -36,8 +47,10 @@ if {[llength $enable_loads] == 1} {
     }
 }
 
+source [file join [file dirname [info script]] clock_port.tcl]
+
 # Flops and their centres
-set flops {}
+set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match $flop_pattern [[$inst getMaster] getName]]} {
         continue
@@ -47,13 +60,14 @@ foreach inst [$block getInsts] {
             error "scan_stitch: [$inst getName]/$pin is already connected"
         }
     }
+    set clock [expr {[info exists ::env(SCAN_CHAIN_CLOCKS)] ? [clock_port $inst] : "*"}]
+    if {$clock ni $chain_clocks} {
+        error "scan_stitch: [$inst getName] is clocked by $clock, which has no chain"
+    }
     set box [$inst getBBox]
-    lappend flops [list $inst \
+    dict lappend flops $clock [list $inst \
         [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {[llength $flops] < $chains} {
-    error "scan_stitch: [llength $flops] flops for $chains chains"
 }
 
 set core        [$block getCoreArea]
@@ -97,13 +111,34 @@ proc port_buffer {block master name x y} {
     return $inst
 }
 
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
+# Chains of each clock
+# A chain may not end on a synchronizer's first stage, whose capture
+# would be metastable at the chain's output, so such an end is swapped
+# with its neighbour.
+set chain_order [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+    set members [lsearch -all -exact $chain_clocks $clock]
+    set domain  [lsort -integer -index 1 [dict get $flops $clock]]
+    set total   [llength $domain]
+    if {$total < [llength $members]} {
+        error "scan_stitch: $total flops of $clock for [llength $members] chains"
+    }
+    set band 0
+    foreach chain $members {
+        set first [expr {$band * $total / [llength $members]}]
+        set last  [expr {($band + 1) * $total / [llength $members] - 1}]
+        lassign [scan_order [lrange $domain $first $last] $core_height] strips order
+        set end [lindex $order end]
+        if {[string match *stage1* [$end getName]]} {
+            set order [lreplace $order end-1 end $end [lindex $order end-1]]
+        }
+        dict set chain_order $chain [list $strips $order]
+        incr band
+    }
+}
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
-    lassign [scan_order [lrange $flops $first $last] $core_height] strips order
+    lassign [dict get $chain_order $chain] strips order
 
     # Input buffer
     set in_port [$block findBTerm "scan_in\[$chain\]"]

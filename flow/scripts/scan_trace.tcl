@@ -7,6 +7,8 @@ if {[info exists ::env(SCAN_TRACE_DB)]} {
     read_db $::env(SCAN_TRACE_DB)
 }
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_port.tcl]
+set longest [expr {[info exists ::env(SCAN_MAX_LENGTH)] ? $::env(SCAN_MAX_LENGTH) : 600}]
 
 set flop_pattern    sg13g2_sdfrbp_*
 set buffer_patterns {sg13g2_buf_* sg13g2_dlygate* sg13g2_dlyg* sg13g2_clkbuf_*}
@@ -90,12 +92,17 @@ foreach name [dict keys $flops] {
 }
 
 # Chains
+# A chain may pass a hardened block from its scan_out pin back to the
+# scan_in pin of the same index. Its flops are counted in the block.
 set chain 0
 set chained 0
 while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
     set net    [$out_port getNet]
     set length 0
     set parity 0
+    set clocks {}
+    set blocks {}
+    set last   ""
     while 1 {
         lassign [scan_source $net $buffer_patterns $inverter_patterns] source inverted
         set parity [expr {$parity ^ $inverted}]
@@ -107,18 +114,32 @@ while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
         }
         set inst [$source getInst]
         set name [$inst getName]
+        set pin  [[$source getMTerm] getName]
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+            lappend blocks $name
+            set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+            if {$net eq "NULL"} {
+                lappend faults "chain $chain ends at $name/scan_in\[$index\], which is open"
+                break
+            }
+            continue
+        }
         if {![dict exists $flops $name]} {
             lappend faults "chain $chain passes $name ([[$inst getMaster] getName])"
             break
         }
-        if {[[$source getMTerm] getName] ne "Q"} {
+        if {$pin ne "Q"} {
             set parity [expr {!$parity}]
         }
         if {[dict get $flops $name]} {
             lappend faults "chain $chain meets $name twice"
             break
         }
+        if {$last eq ""} {
+            set last $name
+        }
         dict set flops $name 1
+        dict set clocks [clock_port $inst] 1
         incr length
         set net [[$inst findITerm SCD] getNet]
         if {$net eq "NULL"} {
@@ -129,7 +150,20 @@ while {[set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
     if {$parity} {
         lappend faults "chain $chain inverts"
     }
-    puts "scan_trace: chain $chain, $length flops"
+    if {$length > $longest} {
+        lappend faults "chain $chain holds $length flops, more than $longest"
+    }
+    if {[dict size $clocks] > 1} {
+        lappend faults "chain $chain mixes the clocks [dict keys $clocks]"
+    }
+    if {[string match *stage1* $last]} {
+        lappend faults "chain $chain ends on the synchronizer stage $last"
+    }
+    if {[llength $blocks]} {
+        puts "scan_trace: chain $chain, $length flops, through [join $blocks {, }]"
+    } else {
+        puts "scan_trace: chain $chain, $length flops, clock [dict keys $clocks]"
+    }
     incr chained $length
     incr chain
 }
