@@ -1,0 +1,116 @@
+# ===========================================================================
+# checks.mk  Layout checks of tile and top
+# ===========================================================================
+
+CHECK_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECK_WORK      ?= $(CHECK_ROOT)/build/checks
+CHECK_PYTHON    ?= $(or $(PYTHON),python3)
+CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECK_THREADS   ?= 4
+
+CHECK_TILE_RESULTS ?= $(CHECK_ROOT)/build/tile/results/ihp-sg13g2/tile/base
+CHECK_TOP_RESULTS  ?= $(CHECK_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base
+
+# Output folders of `signoff run`
+CHECK_TILE_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/tile
+CHECK_TOP_SIGNOFF  ?= $(CHECK_ROOT)/build/signoff/cottontail
+
+# Each check's output is kept in CHECK_WORK and printed, pass or fail.
+CHECK_LOGGED = > $(CHECK_WORK)/$(1).log 2>&1; status=$$?; cat $(CHECK_WORK)/$(1).log; exit $$status
+
+.PHONY: check-layout-tile check-layout-top check-gds-tile check-gds-top \
+        check-regions-tile check-regions-top check-ir-split \
+        check-clock-tree-tile check-clock-tree-top test-layout-checks
+
+check-layout-tile: check-gds-tile check-regions-tile check-clock-tree-tile
+
+check-layout-top: check-gds-top check-regions-top check-clock-tree-top check-ir-split
+
+# ===========================================================================
+# GDS layers
+# ===========================================================================
+
+CHECK_TILE_GDS ?= $(CHECK_TILE_RESULTS)/6_final.gds
+CHECK_TOP_GDS  ?= $(CHECK_TOP_RESULTS)/6_final.gds
+
+check-gds-tile:
+	mkdir -p $(CHECK_WORK)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_gds_layers.py $(CHECK_TILE_GDS) $(call CHECK_LOGGED,gds_tile)
+
+check-gds-top:
+	mkdir -p $(CHECK_WORK)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_gds_layers.py $(CHECK_TOP_GDS) $(call CHECK_LOGGED,gds_top)
+
+# ===========================================================================
+# Utilization and channels
+# ===========================================================================
+
+CHECK_TILE_DB ?= $(CHECK_TILE_RESULTS)/6_final.odb
+CHECK_TOP_DB  ?= $(CHECK_TOP_RESULTS)/6_final.odb
+
+check-regions-tile:
+	mkdir -p $(CHECK_WORK)
+	REGIONS_LEVEL=tile REGIONS_DB=$(CHECK_TILE_DB) \
+	    openroad -no_init -no_splash -exit $(CHECK_ROOT)/scripts/report_regions.tcl \
+	    $(call CHECK_LOGGED,regions_tile)
+
+check-regions-top:
+	mkdir -p $(CHECK_WORK)
+	REGIONS_LEVEL=top REGIONS_DB=$(CHECK_TOP_DB) REGIONS_TILE_DB=$(CHECK_TILE_DB) \
+	    openroad -no_init -no_splash -exit $(CHECK_ROOT)/scripts/report_regions.tcl \
+	    $(call CHECK_LOGGED,regions_top)
+
+# ===========================================================================
+# IR drop split
+# ===========================================================================
+
+check-ir-split:
+	mkdir -p $(CHECK_WORK)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_ir_split.py $(CHECK_TILE_SIGNOFF) $(CHECK_TOP_SIGNOFF) \
+	    $(call CHECK_LOGGED,ir_split)
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+
+# One session a corner, so that each corner's arrivals stand alone. The top
+# reads the SRAM and tile views that its own flow used.
+CHECK_TILE_SDC   ?= $(CHECK_TILE_RESULTS)/6_final.sdc
+CHECK_TILE_SPEF  ?= $(CHECK_TILE_RESULTS)/6_final.spef
+CHECK_TOP_SDC    ?= $(CHECK_TOP_RESULTS)/6_final.sdc
+CHECK_TOP_SPEF   ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_TILE_VIEWS ?= $(CHECK_ROOT)/build/tile/views
+CHECK_TOP_VIEWS  ?= $(or $(TOP_VIEWS),$(CHECK_TILE_VIEWS))
+CHECK_SRAM_VIEWS ?= $(or $(TOP_WORK),$(CHECK_ROOT)/build/cottontail)/sram_views
+
+CHECK_CLOCK_RUN = $(MAKE) --no-print-directory -C $(CHECK_FLOW_HOME) NUM_CORES=$(CHECK_THREADS) \
+                  run RUN_SCRIPT=$(CHECK_ROOT)/scripts/report_clock_tree.tcl
+
+check-clock-tree-tile:
+	for corner in slow fast; do \
+	    $(CHECK_CLOCK_RUN) DESIGN_CONFIG=$(CHECK_ROOT)/flow/tile/config.mk \
+	        WORK_HOME=$(CHECK_WORK)/flow-tile RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	        CORNERS=$$corner CLOCK_LEVEL=tile CLOCK_DB=$(CHECK_TILE_DB) \
+	        CLOCK_SDC=$(CHECK_TILE_SDC) CLOCK_SPEF=$(CHECK_TILE_SPEF) \
+	        CLOCK_TILE_LIB=$(CHECK_TILE_VIEWS)/tile_$$corner.lib || exit 1; \
+	done
+
+check-clock-tree-top:
+	for corner in slow fast; do \
+	    $(CHECK_CLOCK_RUN) DESIGN_CONFIG=$(CHECK_ROOT)/flow/cottontail/config.mk \
+	        WORK_HOME=$(CHECK_WORK)/flow-top RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	        TILE_VIEWS=$(CHECK_TOP_VIEWS) SRAM_VIEWS=$(CHECK_SRAM_VIEWS) \
+	        CORNERS=$$corner CLOCK_LEVEL=top CLOCK_DB=$(CHECK_TOP_DB) \
+	        CLOCK_SDC=$(CHECK_TOP_SDC) CLOCK_SPEF=$(CHECK_TOP_SPEF) \
+	        CLOCK_TILE_LIB=$(CHECK_TILE_VIEWS)/tile_$$corner.lib || exit 1; \
+	done
+
+# ===========================================================================
+# Tests
+# ===========================================================================
+
+# The top's placed database stands in until its final layout exists.
+CHECK_TEST_TOP_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb
+
+test-layout-checks:
+	LAYOUT_TOP_DB=$(CHECK_TEST_TOP_DB) $(CHECK_PYTHON) $(CHECK_ROOT)/tests/test_layout_checks.py

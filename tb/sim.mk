@@ -1,0 +1,157 @@
+# ===========================================================================
+# sim.mk  Scan shift and four-state reset simulations
+# ===========================================================================
+
+SIM_TB_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIM_ROOT    := $(abspath $(SIM_TB_DIR)/..)
+
+SIM_DIR          ?= $(SIM_ROOT)/build/sim
+SIM_PYTHON       ?= python3
+SIM_IVERILOG     ?= iverilog -g2012
+SIM_VVP          ?= vvp -n
+SIM_TIMEOUT      ?= 3600
+SIM_SEED         ?= 1
+SIM_KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_TILE_NETLIST ?= $(SIM_ROOT)/build/tile/results/ihp-sg13g2/tile/base/6_final.v
+SIM_TOP_NETLIST  ?= $(SIM_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base/6_final.v
+SIM_TOP_PLACED   ?= $(SIM_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base/3_place.odb
+SIM_RTL_DIR      ?= $(SIM_ROOT)/rtl
+
+SIM_CELLS     = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_UDP       = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAM      = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_CELLS_Q   = $(SIM_DIR)/sg13g2_stdcell_q.v
+
+SIM_RESET_ORDERS  = core_first register_first
+SIM_TILE_CLOCKS   = clk clk
+SIM_TOP_CLOCKS    = clk clk clk clk clk clk aclk $(SIM_TILE_CLOCKS) $(SIM_TILE_CLOCKS) \
+                    $(SIM_TILE_CLOCKS) $(SIM_TILE_CLOCKS)
+SIM_SCAN_CASES    = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/scan_*.sh)))
+SIM_RESET_X_CASES = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/reset_x_*.sh)))
+
+.PHONY: sim-scan-tile sim-scan-top sim-reset-x sim-scan-cases sim-reset-x-cases \
+        sim-top-place-netlist
+
+# ===========================================================================
+# Cell models
+# ===========================================================================
+
+# The kit's flops switch Q with no delay. Behind a clock tree of zero-delay
+# buffers a flop can then take its neighbour's new value in the same time
+# step, so this build copy gives Q and Q_N 100 ps.
+$(SIM_CELLS_Q): $(SIM_CELLS)
+	mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #(0.1) (\2, \3);/' $< > $@.tmp
+	test "$$(grep -c 'buf #(0.1) (Q' $@.tmp)" -gt 0
+	test "$$(grep -c 'buf #(0.1) (Q' $@.tmp)" -eq "$$(grep -cE 'buf \((Q|Q_N), int_fwire_IQN?\)' $<)"
+	mv $@.tmp $@
+
+# ===========================================================================
+# Scan shift
+# ===========================================================================
+
+# $(1) work folder, $(2) top module, $(3) clock of each chain, $(4) defines,
+# $(5) netlists, $(6) macro models
+define SIM_SCAN_RUN
+	for file in $(5); do \
+	    test -f $$file || { echo "sim: netlist $$file is missing" >&2; exit 1; }; \
+	done
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIM_PYTHON) $(SIM_TB_DIR)/scan/trace_chains.py --top $(2) --chains $(words $(3)) \
+	    --clocks $(3) --cells $(SIM_CELLS) $(6) --out $(1)/lengths.txt $(5) > $(1)/trace.log 2>&1; \
+	    echo "trace_chains: exit $$?" >> $(1)/trace.log
+	cat $(1)/trace.log
+	$(SIM_IVERILOG) $(4) -s scan_tb -o $(1)/scan_tb.vvp $(SIM_TB_DIR)/scan/scan_tb.sv \
+	    $(5) $(SIM_CELLS_Q) $(SIM_UDP) $(6) > $(1)/compile.log 2>&1 \
+	    || { grep -v 'sorry: ifnone' $(1)/compile.log | tail -20; exit 1; }
+	timeout $(SIM_TIMEOUT) stdbuf -oL $(SIM_VVP) $(1)/scan_tb.vvp +lengths=$(1)/lengths.txt \
+	    +seed=$(SIM_SEED) > $(1)/scan.log 2>&1; echo "vvp: exit $$?" >> $(1)/scan.log
+	grep -E '^(scan|vvp):' $(1)/scan.log | head -60
+endef
+
+define SIM_SCAN_VERDICT
+	grep -qx 'trace_chains: exit 0' $(1)/trace.log
+	grep -qx 'scan: PASS' $(1)/scan.log
+endef
+
+sim-scan-tile: $(SIM_CELLS_Q)
+	$(call SIM_SCAN_RUN,$(SIM_DIR)/scan_tile,tile,$(SIM_TILE_CLOCKS),,$(SIM_TILE_NETLIST),)
+	$(call SIM_SCAN_VERDICT,$(SIM_DIR)/scan_tile)
+
+sim-scan-top: $(SIM_CELLS_Q)
+	$(call SIM_SCAN_RUN,$(SIM_DIR)/scan_top,cottontail,$(SIM_TOP_CLOCKS),-DSCAN_TOP -DFUNCTIONAL,$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST),$(SIM_SRAM))
+	$(call SIM_SCAN_VERDICT,$(SIM_DIR)/scan_top)
+
+# Placed top, written out to try the top bench before the final netlist
+# exists
+sim-top-place-netlist:
+	mkdir -p $(SIM_DIR)/top_place
+	echo 'read_db $(SIM_TOP_PLACED)' > $(SIM_DIR)/top_place/write.tcl
+	echo 'write_verilog $(SIM_DIR)/top_place/3_place.v' >> $(SIM_DIR)/top_place/write.tcl
+	openroad -no_init -exit -threads 1 $(SIM_DIR)/top_place/write.tcl > $(SIM_DIR)/top_place/write.log 2>&1
+	test -s $(SIM_DIR)/top_place/3_place.v
+
+# ===========================================================================
+# Four-state reset
+# ===========================================================================
+
+# $(1) work folder, $(2) RTL folder
+define SIM_RESET_RUN
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIM_IVERILOG) -DFUNCTIONAL -s reset_x_tb -o $(1)/reset_x_tb.vvp \
+	    $(SIM_TB_DIR)/reset_x/reset_x_tb.sv $(2)/*.sv $(SIM_SRAM) \
+	    $(SIM_CELLS) $(SIM_UDP) > $(1)/compile.log 2>&1 \
+	    || { grep -v 'sorry: ifnone' $(1)/compile.log | tail -20; exit 1; }
+	grep -v 'sorry: ifnone' $(1)/compile.log | sort | uniq -c
+	for order in $(SIM_RESET_ORDERS); do \
+	    timeout $(SIM_TIMEOUT) stdbuf -oL $(SIM_VVP) $(1)/reset_x_tb.vvp +order=$$order \
+	        > $(1)/$$order.log 2>&1; echo "vvp: exit $$?" >> $(1)/$$order.log; \
+	    grep -E '^(reset_x|vvp):' $(1)/$$order.log; \
+	done
+endef
+
+define SIM_RESET_VERDICT
+	for order in $(SIM_RESET_ORDERS); do \
+	    grep -qx 'reset_x: PASS' $(1)/$$order.log || exit 1; \
+	done
+endef
+
+sim-reset-x:
+	$(call SIM_RESET_RUN,$(SIM_DIR)/reset_x,$(SIM_RTL_DIR))
+	$(call SIM_RESET_VERDICT,$(SIM_DIR)/reset_x)
+
+# ===========================================================================
+# Bad inputs
+# ===========================================================================
+
+# Each case must fail a chain or an output that passes on the unchanged
+# input, so each is run beside a baseline.
+SIM_SCAN_BASELINE  = $(SIM_DIR)/cases/scan_baseline
+SIM_RESET_BASELINE = $(SIM_DIR)/cases/reset_x_baseline
+
+sim-scan-cases: $(addprefix sim-case-,$(SIM_SCAN_CASES))
+	test -n "$(SIM_SCAN_CASES)"
+
+sim-reset-x-cases: $(addprefix sim-case-,$(SIM_RESET_X_CASES))
+	test -n "$(SIM_RESET_X_CASES)"
+
+$(SIM_SCAN_BASELINE)/scan.log: $(SIM_CELLS_Q) $(SIM_TILE_NETLIST) $(SIM_TB_DIR)/scan/scan_tb.sv \
+                               $(SIM_TB_DIR)/scan/trace_chains.py
+	$(call SIM_SCAN_RUN,$(@D),tile,$(SIM_TILE_CLOCKS),,$(SIM_TILE_NETLIST),)
+
+$(SIM_RESET_BASELINE)/core_first.log: $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_TB_DIR)/reset_x/reset_x_tb.sv
+	$(call SIM_RESET_RUN,$(@D),$(SIM_RTL_DIR))
+
+sim-case-scan_%: $(SIM_SCAN_BASELINE)/scan.log
+	sh $(SIM_ROOT)/tests/cases/scan_$*.sh $(SIM_TILE_NETLIST) $(SIM_DIR)/cases/scan_$*/netlist/6_final.v
+	$(call SIM_SCAN_RUN,$(SIM_DIR)/cases/scan_$*/run,tile,$(SIM_TILE_CLOCKS),,$(SIM_DIR)/cases/scan_$*/netlist/6_final.v,)
+	sh $(SIM_TB_DIR)/scan/caught.sh $< $(SIM_DIR)/cases/scan_$*/run/scan.log scan_$*
+
+sim-case-reset_x_%: $(SIM_RESET_BASELINE)/core_first.log
+	sh $(SIM_ROOT)/tests/cases/reset_x_$*.sh $(SIM_RTL_DIR) $(SIM_DIR)/cases/reset_x_$*/rtl
+	$(call SIM_RESET_RUN,$(SIM_DIR)/cases/reset_x_$*/run,$(SIM_DIR)/cases/reset_x_$*/rtl)
+	for order in $(SIM_RESET_ORDERS); do \
+	    sh $(SIM_TB_DIR)/scan/caught.sh $(SIM_RESET_BASELINE)/$$order.log \
+	        $(SIM_DIR)/cases/reset_x_$*/run/$$order.log "reset_x_$* $$order" || exit 1; \
+	done
