@@ -63,7 +63,7 @@ tile-scan: tile-final
 # Each Liberty view is written in a session with its corner alone, because
 # with both loaded the fast view takes the slow clock-to-output.
 TILE_VIEW_DIR = $(TILE_WORK)/views
-TILE_VIEW  = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl VIEWS_DIR=$(TILE_VIEW_DIR)
+TILE_VIEW  = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl VIEWS_DIR=$(TILE_VIEW_DIR) VIEWS_NAME=tile
 
 tile-views: tile-final
 	$(TILE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1
@@ -75,6 +75,53 @@ tile-views: tile-final
 # ===========================================================================
 
 include flow/cottontail/targets.mk
+
+# ===========================================================================
+# Simulations and layout checks
+# ===========================================================================
+
+include tb/sim.mk
+include scripts/checks.mk
+include scripts/flat_timing.mk
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+# Every level is built to GDS from the committed files and signed off, and
+# the project's own checks run on the result. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_OUT   ?= $(CURDIR)/build/signoff
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_STEPS  = signoff-tile signoff-top tile-scan top-scan flat-timing \
+                 check-layout-tile check-layout-top sim-scan-tile sim-scan-top sim-reset-x
+
+.PHONY: signoff signoff-build signoff-tile signoff-top handoff
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-views
+
+signoff-tile:
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile
+
+signoff-top:
+	signoff run signoff/cottontail.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cottontail
+
+signoff: signoff-build
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Views for chip integration
+handoff: top-views
+	cp -r $(TILE_VIEW_DIR) $(TOP_HANDOFF)/tile
+	cp doc/specification.rst doc/interface.rst doc/integration.rst $(TOP_HANDOFF)/
+	cp -r model $(TOP_HANDOFF)/model
+	cd $(TOP_HANDOFF) && find . -type f ! -name SHA1SUMS | sort | xargs sha1sum > SHA1SUMS
 
 # ===========================================================================
 # Continuous integration

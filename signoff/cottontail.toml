@@ -51,9 +51,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "tile"
-lef  = "build/cottontail/tile_views/tile.lef"
+lef  = "build/tile/views/tile.lef"
 gds  = "build/tile/results/ihp-sg13g2/tile/base/6_final.gds"
-lib  = { slow = "build/cottontail/tile_views/tile_slow.lib", fast = "build/cottontail/tile_views/tile_fast.lib", typical = "build/cottontail/tile_views/tile_typ.lib" }
+lib  = { slow = "build/tile/views/tile_slow.lib", fast = "build/tile/views/tile_fast.lib", typical = "build/tile/views/tile_typ.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

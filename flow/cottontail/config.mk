@@ -26,15 +26,17 @@ export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/cottontail.sdc
 # Macros
 # ---------------------------------------------------------------------------
 # TILE_VIEWS holds tile.lef, tile_slow.lib and tile_fast.lib. targets.mk
-# passes its TOP_VIEWS, the abstract once top-tile-views has written one.
+# passes its TOP_VIEWS, the routed tile's views once tile-views has
+# written them, and TILE_GDS.
 # The SRAM's Liberty views are run-time copies made by targets.mk, whose
 # A_DOUT limit is given in pF as the tables' largest load.
 SRAM       = RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_VIEWS = $(WORK_HOME)/sram_views
 TILE_VIEWS ?= $(TOP_DIR)/tile_estimate
+TILE_GDS   ?=
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/tile.lef
-export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
 export MACRO_SLOW_LIB_FILES = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/tile_slow.lib
 export MACRO_FAST_LIB_FILES = $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/tile_fast.lib
 
@@ -82,7 +84,12 @@ export PLACE_DENSITY = 0.60
 # The tree, the accumulators and the even capture registers are fenced into
 # the tree strip for global placement only.
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/tree_fence.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/tree_fence_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+
+# Chains 0 to 5 hold the clk flops and chain 6 the aclk flops. The tiles'
+# chains are wired in the RTL.
+export SCAN_STITCH_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk aclk
 
 # Timing-driven placement keeps none of its buffers. A buffer that it adds
 # belongs to no group, so the fence would push it out of the tree strip
@@ -92,9 +99,34 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree as well. The SRAM views give
+# A_CLK a clock tree path, so that the tree builder clocks the SRAMs early,
+# and the tile's view gives its own insertion delay (targets.mk).
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing is repaired in the hook, once the SDC is read on the built trees.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CTS_SETUP_MARGIN   = 0.25
+export HOLD_SLACK_MARGIN      = 0.08
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# The top stops at global route until its clock trees are built, so the
-# router runs on the placed database (grt.tcl) and not after CTS. Its
-# crossings of the SRAM rows are counted in the weight block (um).
+# Repair at global route is skipped as in the tile, since global-route
+# parasitics read setup about 0.6 ns worse than extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/tile_antennas.tcl
+
+# The trial route of the placed top (top-grt) counts the crossings of the
+# SRAM rows in the weight block (um).
 export WEIGHT_BLOCK = 40 152 2486 400
+
+# ---------------------------------------------------------------------------
+# Route and finish
+# ---------------------------------------------------------------------------
+# Decap cells break M1.b beside some cells, so the rows take plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

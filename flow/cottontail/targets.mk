@@ -12,22 +12,25 @@ TOP_WORK       ?= $(TOP_ROOT)/build/cottontail
 TOP_RESULTS     = $(TOP_WORK)/results/ihp-sg13g2/cottontail/base
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/cottontail/base
 
-# Tile views: the tile's abstract once top-tile-views has written it, and
-# the committed estimate until then. The tile flow's own TILE_VIEWS is a
-# different folder, so the top's choice has its own name.
-TOP_TILE_VIEWS  ?= $(TOP_WORK)/tile_views
+# Tile views: the routed tile's abstract once tile-views has written it,
+# and the committed estimate until then, which serves the synthesis in CI.
+# The tile flow's own TILE_VIEWS is a different folder, so the top's
+# choice has its own name.
+TOP_TILE_VIEWS  ?= $(TOP_ROOT)/build/tile/views
 TOP_VIEWS       ?= $(if $(wildcard $(TOP_TILE_VIEWS)/tile.lef),$(TOP_TILE_VIEWS),$(TOP_FLOW_DIR)/tile_estimate)
-TILE_RESULTS_DB ?= $(TOP_ROOT)/build/tile/results/ihp-sg13g2/tile/base/3_3_place_gp.odb
+TILE_GDS        ?= $(TOP_ROOT)/build/tile/results/ihp-sg13g2/tile/base/6_final.gds
 TOP_SDC         ?= $(TOP_ROOT)/constraints/cottontail.sdc
+TOP_NOTCH       ?= 2544 0 3180 530
 
 TOP_FLOW        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
                   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
-                  TILE_VIEWS=$(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
+                  TILE_VIEWS=$(TOP_VIEWS) TILE_GDS=$(TILE_GDS) \
+                  SDC_FILE=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_SDC)
 TOP_RUN         = $(TOP_FLOW) run
 
-.PHONY: top-synth top-floorplan top-place top-grt top-sram-views top-tile-estimate top-tile-views \
-        top-test-grid top-test-grt
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-scan top-views \
+        top-sram-views top-tile-estimate top-test-grid top-test-grt
 
 # ===========================================================================
 # Stages
@@ -55,11 +58,45 @@ top-place: top-floorplan
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/report_paths.tcl \
 	    RUN_LOG_NAME_STEM=3_place_paths REPORT_DB=3_place.odb
 
+# Trial global route of the placed top, with ideal clocks
 top-grt: top-place
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/grt.tcl RUN_LOG_NAME_STEM=5_1_grt \
 	    QT_QPA_PLATFORM=offscreen
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/images.tcl RUN_LOG_NAME_STEM=5_1_grt_images \
 	    QT_QPA_PLATFORM=offscreen
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
+top-scan: top-final
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/scan_trace.tcl \
+	    RUN_LOG_NAME_STEM=6_scan_trace SCAN_TRACE_DB=$(TOP_RESULTS)/6_final.odb
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# One session a corner, so that each Liberty view has its own
+# clock-to-output. The abstract cuts its obstructions around the notch.
+TOP_HANDOFF ?= $(TOP_ROOT)/build/handoff
+TOP_VIEW     = $(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
+               VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
+
+top-views: top-final
+	rm -rf $(TOP_HANDOFF)
+	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1 \
+	    VIEWS_NOTCH="$(TOP_NOTCH)"
+	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp $(TOP_ROOT)/constraints/cottontail.sdc $(TOP_ROOT)/constraints/cottontail_func.sdc \
+	    $(TOP_ROOT)/constraints/cottontail_shift.sdc $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && sha1sum * > SHA1SUMS
 
 # ===========================================================================
 # Macro views
@@ -67,7 +104,12 @@ top-grt: top-place
 
 # The kit gives the SRAM outputs a max_capacitance of 6.4e-14 in a library
 # whose unit is 1 pF, which stops the resizer (RSZ-0169). The copies take
-# 0.064 pF, the largest load of the pins' tables.
+# 0.064 pF, the largest load of the pins' tables. They also give A_CLK a
+# clock tree path of 0.8 ns, which the tree builder takes as the SRAM's
+# insertion delay, so that it clocks the SRAMs that much ahead of the
+# registers. With ideal clocks OpenSTA takes the path off the clock-to-
+# output arc, which stands for the early clock until the trees are built.
+# Sign-off reads the kit's views.
 SRAM_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS    = RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
                RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -76,11 +118,13 @@ SRAM_VIEW_FILES = $(addprefix $(TOP_WORK)/sram_views/,$(SRAM_LIBS))
 
 top-sram-views: $(SRAM_VIEW_FILES)
 
-$(TOP_WORK)/sram_views/%.lib: $(SRAM_LIB_DIR)/%.lib
+$(TOP_WORK)/sram_views/%.lib: $(SRAM_LIB_DIR)/%.lib $(TOP_FLOW_DIR)/sram_clock_tree.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@.tmp
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
+	    -e '/pin(A_CLK)/,/pin_func_type/{/pin_func_type/r $(TOP_FLOW_DIR)/sram_clock_tree.lib' -e '}' $< > $@.tmp
 	grep -q 'max_capacitance  : 0.064' $@.tmp
 	! grep -q '6.4e-14' $@.tmp
+	test $$(grep -c max_clock_tree_path $@.tmp) = 1
 	mv $@.tmp $@
 
 # The committed estimate must be what its generator writes.
@@ -88,17 +132,6 @@ top-tile-estimate:
 	rm -rf $(TOP_WORK)/tile_estimate
 	$(PYTHON) $(TOP_FLOW_DIR)/tile_estimate.py $(TOP_WORK)/tile_estimate
 	diff -r $(TOP_WORK)/tile_estimate $(TOP_FLOW_DIR)/tile_estimate
-
-# One session a corner, so that each view has its own clock-to-output.
-top-tile-views:
-	test -f $(TILE_RESULTS_DB)
-	rm -rf $(TOP_TILE_VIEWS)
-	for corner in slow fast; do \
-	    $(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/tile_views.tcl \
-	        RUN_LOG_NAME_STEM=tile_views_$$corner CORNERS=$$corner \
-	        TILE_DB=$(TILE_RESULTS_DB) TILE_SDC=$(TOP_ROOT)/constraints/tile.sdc \
-	        TILE_VIEW_DIR=$(TOP_TILE_VIEWS) || exit 1; \
-	done
 
 # ===========================================================================
 # Tests
