@@ -119,7 +119,7 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # Repair at global route is skipped as in the tile, since global-route
 # parasitics read setup about 0.6 ns worse than extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/tile_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 
 # The trial route of the placed top (top-grt) counts the crossings of the
 # SRAM rows in the weight block (um).
