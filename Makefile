@@ -131,9 +131,9 @@ CI_OUT     = $(CURDIR)/build/ci
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.odb
 TOP_SYNTH   = $(CURDIR)/build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-reset
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-reset ci-flow ci-early ci-floorplan
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -143,6 +143,11 @@ ci-model:
 ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile-function
 	signoff run signoff/cottontail.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cottontail-function
+
+# Four-state reset simulation of the RTL, and its bad inputs
+ci-reset:
+	$(MAKE) --no-print-directory sim-reset-x
+	$(MAKE) --no-print-directory sim-reset-x-cases
 
 # The tile is placed and the top synthesized
 ci-flow: tile-place top-synth

@@ -499,7 +499,28 @@ early clock turns that into setup margin on the read path. Each tile's
 clock pin is driven early by the tile's own insertion delay, so that the
 tile registers and the top registers that face them see the same edge.
 ``aclk`` has a small tree in the register file's region, balanced to the
-``clk`` registers that it exchanges data with. The trees are not built yet.
+``clk`` registers that it exchanges data with.
+
+The tree builder takes each macro's insertion delay from its Liberty clock
+tree path. The tile's view gives its own, and the flow's copies of the SRAM
+views give A_CLK 0.8 ns, so that both are clocked early by the builder
+itself. The ``aclk`` tree is delayed at its root by a chain of buffers until
+its mean arrival meets that of the ``clk`` registers. The table below
+gives the mean late arrivals at the slow corner after the tree was built
+in top run 15, with placement parasitics, so the figures are estimates.
+
+==================== ======= ============== ==================================
+sinks                pins    mean arrival   against the ``clk`` registers
+==================== ======= ============== ==================================
+``clk`` registers    2,360   2.60 ns        --
+``aclk`` registers   164     2.78 ns        0.18 ns later
+SRAM A_CLK           8       1.75 ns        0.84 ns earlier
+tile ``clk``         4       1.41 ns        1.19 ns earlier
+==================== ======= ============== ==================================
+
+Clock gates sit high in the tree and see the clock up to 1.3 ns before
+their registers, so an enable that starts at a pin has that much less
+time.
 
 13 Power grid
 =============
