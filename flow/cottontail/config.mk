@@ -128,5 +128,10 @@ export WEIGHT_BLOCK = 40 152 2486 400
 # ---------------------------------------------------------------------------
 # Route and finish
 # ---------------------------------------------------------------------------
+# The detailed route of top run 15, on the kit's TopMetal1 tracks, fell
+# from 8,150 faults to 2,341 in five passes and then by about 1% a pass,
+# so the route stops after 20 passes and leaves any rest to the DRC report.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # Decap cells break M1.b beside some cells, so the rows take plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
