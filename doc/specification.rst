@@ -483,10 +483,12 @@ tiles may be at most 25 um.
 
 Over an SRAM row only TopMetal1 is free, because the SRAMs obstruct Metal1
 to Metal4 and Metal5 carries their supply stripes. The grid leaves 694
-TopMetal1 tracks across the weight block (top runs, section 4). The nets
-that must cross are the 192 odd weights, the address and controls, the
-write and readback buses, and the coefficient beat with its handshake,
-about 350 in all.
+TopMetal1 tracks of the kit's 2.28 um pitch across the weight block (top
+runs, section 4). That pitch is narrower than the layer's 1.64 um width
+plus 1.64 um spacing, so only tracks 3.28 um apart can all be used, which
+leaves about 480. The nets that must cross are the 192 odd weights, the
+address and controls, the write and readback buses, and the coefficient
+beat with its handshake, about 350 in all.
 
 12 Clock structure
 ==================
