@@ -101,3 +101,73 @@
      - --
      - 22,191 cells
      - top_02_overflow
+   * - top 14
+     - before e480551
+     - clock tree
+     - -1.935
+     - --
+     - +0.076
+     - --
+     - --
+     - --
+     - top_03_first_full_pass
+   * - top 15
+     - e480551
+     - clock tree, route stopped
+     - -0.601
+     - -0.63
+     - +0.080
+     - 0
+     - 2,341 after 5 passes
+     - --
+     - top_03_first_full_pass
+   * - top 16
+     - before 43ce80a, feeder fence
+     - clock tree, route stopped
+     - -0.710
+     - -21.26
+     - +0.080
+     - not cleared
+     - --
+     - --
+     - top_03_first_full_pass
+   * - top 17
+     - before 43ce80a
+     - clock tree, route stopped
+     - -0.601
+     - -0.63
+     - +0.080
+     - not cleared
+     - --
+     - --
+     - top_03_first_full_pass
+   * - top 18
+     - 43ce80a
+     - route stopped
+     - -0.601
+     - -0.63
+     - +0.080
+     - 0
+     - 288 after 10 passes
+     - --
+     - top_03_first_full_pass
+   * - top 19
+     - before 93489a0
+     - route stopped
+     - -0.601
+     - -0.63
+     - +0.080
+     - 0
+     - 341 after 6 passes, 1,664 after antenna rounds
+     - --
+     - top_03_first_full_pass
+   * - top 20
+     - 93489a0
+     - GDS, sign-off
+     - -3.771
+     - -62.96
+     - -0.157
+     - 0
+     - 341 route faults, 44 DRC hits
+     - 440,313 um2
+     - top_03_first_full_pass
