@@ -74,7 +74,7 @@ The findings are listed in the table below.
      - The synchronizer flops hold scan data after shift, so a reset can end one or two edges after ``test_mode`` falls.
      - minor
      - Both resets stay asserted while ``test_mode`` falls and for their minimum length after it (specification 8.3).
-     - scan shift simulation, which ends with this sequence (not built yet)
+     - scan shift simulation on the final netlists (``tb/scan``), which ends with this sequence and passes on top run 20
    * - R10
      - Only TopMetal1 crosses an SRAM row, which leaves about 470 to 550 tracks, and the plan sent 656 wires across.
      - serious
@@ -84,12 +84,12 @@ The findings are listed in the table below.
      - No pairing of SRAM columns and tiles keeps the capture registers within 600 um of the tile pins.
      - minor
      - The tile registers its weight inputs, and its port budgets are derived from the real distances.
-     - the tile's port budgets in its constraints, and flat timing of every SRAM-to-tile path (flat timing not built yet)
+     - the tile's port budgets in its constraints, and flat timing of every SRAM-to-tile path (``scripts/flat_timing.mk``): +3.0 ns or more at the slow corner on top run 20, an estimate on the flow's extraction
    * - R12
      - The SRAM read margin left out the capture flop's setup of 0.32 to 0.35 ns.
      - minor
      - The budget is restated as 1.33 ns at zero skew and about 2.05 ns with the early SRAM clock.
-     - flat timing of every SRAM read path at the slow corner (not built yet)
+     - flat timing of every SRAM read path at the slow corner (``scripts/flat_timing.mk``): +1.6 to +2.2 ns from the SRAMs' outputs on top run 20, an estimate on the flow's extraction
    * - S1
      - ``aresetn`` falls 0.2 ns before the ``aclk`` edge that moves an accepted write towards the core. The holding registers clear asynchronously bit by bit, and the sending registers capture a request with a half-cleared address.
      - serious

@@ -17,8 +17,8 @@ set stem  $::env(REPORTS_DIR)/5_1_grt
 # Route
 # ===========================================================================
 
-# Clocks stay ideal, since the trees are not built yet, and no repair runs
-# after the route. The route is kept even where it overflows, so that the
+# The trial route runs on the placed database, so clocks stay ideal, and no
+# repair runs after the route. The route is kept even where it overflows, so that the
 # map shows where.
 pin_access
 
