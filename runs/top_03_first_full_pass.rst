@@ -176,8 +176,11 @@ Run 20's whole sign-off run (``signoff run signoff/cottontail.toml -j 8
 21 checks passed. The failing checks are given in the table below, each
 with its row in ``signoff/pending``. Structure failed only on bit 0 of
 both AXI responses and address bits 1:0, which the interface defines as
-constant and undecoded. They are now listed under ``[[allow]]`` and the
-check passes (``--only structure``).
+constant and undecoded. They are now listed under ``[[allow]]``. The
+whole run was made again at 0e2e4be on the same layout, with the rows of
+``signoff/pending`` in place, and ended in SIGNOFF OPEN with 23 checks
+passed, structure and record among them, and the eight checks of the
+table below open.
 
 =============== ==========================================================
 check           run 20
