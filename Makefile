@@ -4,7 +4,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= /usr/bin/python3
-NUM_CORES ?= 8
+# Thread counts are fixed, because the detailed router's result depends on
+# them and a rebuild must repeat the recorded runs.
+NUM_CORES := 8
 
 # ===========================================================================
 # Tile flow

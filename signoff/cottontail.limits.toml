@@ -62,3 +62,8 @@ max = 256
 [[goal]]
 figure = "bench_frame_latency"
 max = 18
+
+# outline fixed at RTL freeze: bounding box 3,180 x 1,060 um of the L
+[[goal]]
+figure = "die_area_um2"
+max = 3370800

@@ -89,8 +89,7 @@ from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "reset pins, asynchronous at the chip; each passes a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+# Shift mode has no entry. The crossings check searches only the modes that
+# capture, and shift mode only moves the scan chains, so an entry there
+# matches nothing. The reset bypass under test_mode is exercised by the scan
+# shift simulation of both final netlists.

@@ -8,7 +8,7 @@ TOP_DIR := $(PROJECT_ROOT)/flow/cottontail
 
 export DESIGN_NAME     = cottontail
 export DESIGN_NICKNAME = cottontail
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 # ---------------------------------------------------------------------------
 # Sources and constraints

@@ -7,7 +7,7 @@ TOP_ROOT     := $(abspath $(TOP_FLOW_DIR)/../..)
 
 FLOW_HOME      ?= /opt/orfs/flow
 PYTHON         ?= /usr/bin/python3
-TOP_NUM_CORES  ?= 6
+TOP_NUM_CORES  := 8
 TOP_WORK       ?= $(TOP_ROOT)/build/cottontail
 TOP_RESULTS     = $(TOP_WORK)/results/ihp-sg13g2/cottontail/base
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/cottontail/base
