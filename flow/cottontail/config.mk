@@ -104,8 +104,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 # Liberty's fanout limit of 8 binds the tree as well. The SRAM views give
 # A_CLK a clock tree path, so that the tree builder clocks the SRAMs early,
 # and the tile's view gives its own insertion delay (targets.mk).
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree is built without obstruction awareness, which moved branch
+# buffers out of the weight block and the tile row to worse places: 19
+# register clock pins over 0.25 ns of slew at placement on top run 20,
+# against 1 without (slow corner, placement parasitics). CTS_ARGS replaces
+# the flow's own arguments, so cluster size and buffer distance are flags.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
+                     -sink_clustering_size 8 -distance_between_buffers 100 \
+                     -no_obstruction_aware
 
 # Timing is repaired in the hook, once the SDC is read on the built trees.
 export SKIP_CTS_REPAIR_TIMING = 1
