@@ -297,6 +297,51 @@ if {$level eq "top" && ![llength $absent]} {
     set aclk_mean [lindex [statistics [registers_of aclk]] 2]
     puts [format "aclk against clk        %.3f ns aclk register mean, %.3f clk, %+.3f apart" \
         $aclk_mean $clk_mean [expr {$aclk_mean - $clk_mean}]]
+
+    # Skew between groups that exchange data
+    # A tile's registers see its pin's arrival plus its own insertion delay.
+    # A positive skew is a capture clock later than the launch clock, which
+    # helps setup and costs hold.
+    set tile_sinks {}
+    foreach sink [dict get $groups {clk {tile clock pins}}] {
+        lassign $sink name arrival
+        lappend tile_sinks [list $name [expr {$arrival + $insertion}]]
+    }
+    set named [dict create]
+    foreach sink [registers_of clk] {
+        set name [lindex $sink 0]
+        foreach {group pattern} {
+            feeder      u_feeder/read_*
+            tree_input  u_tree/input*
+            tree        u_tree/*
+            accumulator u_accumulator/*
+            capture     u_weights/g_capture*
+        } {
+            if {[string match $pattern $name]} {
+                dict lappend named $group $sink
+            }
+        }
+    }
+    dict set named tile $tile_sinks
+    dict set named sram [dict get $groups {clk {SRAM clock pins}}]
+    puts ""
+    puts [format "%-26s %8s %8s %8s %8s" "launch to capture" launch capture "mean" "worst"]
+    foreach {launch capture} {
+        feeder tile
+        tile   tree_input
+        tree   accumulator
+        sram   capture
+    } {
+        if {![dict exists $named $launch] || ![dict exists $named $capture]} {
+            verdict 0 "group skew" "$launch or $capture has no registers"
+            continue
+        }
+        lassign [statistics [dict get $named $launch]]  count_l low_l mean_l high_l
+        lassign [statistics [dict get $named $capture]] count_c low_c mean_c high_c
+        set worst [expr {$arrival_kind eq "max" ? $low_c - $high_l : $high_c - $low_l}]
+        puts [format "%-26s %8.3f %8.3f %+8.3f %+8.3f" "$launch to $capture" $mean_l $mean_c \
+            [expr {$mean_c - $mean_l}] $worst]
+    }
 }
 
 # The tile's view against its own tree
