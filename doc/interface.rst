@@ -206,6 +206,22 @@ condition                                                  response
 In the last case a write may or may not have been done, and a read returns
 0. An access is never answered OKAY without being done.
 
+With the port free, the response valid bit rises after the times in the
+table below. They are counted from the ``aclk`` edge that completes the
+request (the read address handshake, or the later of the write address and
+write data handshakes) to the edge after which ``s_axi_rvalid`` or
+``s_axi_bvalid`` is 1.
+
+============================================================ ====== =======
+access                                                       clk    aclk
+                                                             cycles cycles
+============================================================ ====== =======
+weight read, done                                            10     5
+weight write, done                                           6      3
+weight access refused while ``run`` is 1 or a frame is held  4      2
+any other register access                                    2      1
+============================================================ ====== =======
+
 3.8 Requests that meet
 ----------------------
 

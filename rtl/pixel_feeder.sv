@@ -130,21 +130,41 @@ module pixel_feeder (
     // -----------------------------------------------------------------------
 
     logic        even_load;
+    logic        even_loaded;
+    logic        input_clk;
     logic        even_clk;
     logic        release_clk;
+    logic [47:0] input_pixels;
     logic [47:0] even_pixels;
 
     assign even_load = opens ? run : (continues & frame_processed & !beat_index[0]);
 
+    // The even beat is loaded one edge after its acceptance, from a copy of
+    // every beat that can be loaded, because even_load comes from the pixel
+    // pins too late for a gate that sees the clock early. The copy's enable
+    // covers every edge at which even_load can be 1.
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (pixel_ready & (run | frame_processed)),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk)
+        input_pixels <= pixel_data;
+
+    always_ff @(posedge clk)
+        even_loaded <= even_load;
+
     clock_gate u_even_gate (
         .clk         (clk),
-        .enable      (even_load),
+        .enable      (even_loaded),
         .test_enable (scan_en),
         .gated_clk   (even_clk)
     );
 
     always_ff @(posedge even_clk)
-        even_pixels <= pixel_data;
+        even_pixels <= input_pixels;
 
     clock_gate u_release_gate (
         .clk         (clk),
@@ -153,8 +173,9 @@ module pixel_feeder (
         .gated_clk   (release_clk)
     );
 
+    // An odd beat right after its even beat takes the even pixels from the copy
     always_ff @(posedge release_clk) begin
-        read_even  <= even_pixels;
+        read_even  <= even_loaded ? input_pixels : even_pixels;
         read_odd   <= pixel_data;
         read_first <= beat_index[7:1] == 7'd0;
         read_last  <= final_beat;

@@ -287,14 +287,18 @@ module register_file (
 
     clock_gate u_read_gate (
         .clk         (aclk),
-        .enable      (read_response),
+        .enable      (read_response | !rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
 
-    // Every SLVERR read returns 0
+    // Every SLVERR read returns 0. The read data and code are reset as well,
+    // so that rdata and rresp are known from reset on.
     always_ff @(posedge read_clk) begin
-        if (immediate) begin
+        if (!rst_n) begin
+            read_error  <= 1'b0;
+            s_axi_rdata <= 32'h0;
+        end else if (immediate) begin
             read_error  <= refused;
             s_axi_rdata <= refused ? 32'h0 : register_value;
         end else begin

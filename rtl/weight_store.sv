@@ -31,97 +31,99 @@ module weight_store (
     // SRAMs
     // -----------------------------------------------------------------------
 
-    // SRAM s = 2t + q serves tile t, q = 0 even and q = 1 odd pixels
-    logic [7:0]       sram_write;
-    logic [47:0]      sram_data;
-    logic [47:0]      sram_mask;
+    // SRAM s = 2t + q serves tile t, q = 0 even and q = 1 odd pixels.
+    // Row q holds the SRAMs of parity q, column t those of tile t.
+    logic [1:0][3:0]  sram_enable;
+    logic [1:0][3:0]  sram_write;
+    logic [1:0][47:0] sram_data;
+    logic [1:0][47:0] sram_mask;
     logic [7:0][47:0] data_out;
 
     weight_sram u_sram0 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[0]),
-        .write    (sram_write[0]),
+        .enable   (sram_enable[0][0]),
+        .write    (sram_write[0][0]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[0]),
+        .mask     (sram_mask[0]),
         .data_out (data_out[0])
     );
 
     weight_sram u_sram1 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[1]),
-        .write    (sram_write[1]),
+        .enable   (sram_enable[1][0]),
+        .write    (sram_write[1][0]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[1]),
+        .mask     (sram_mask[1]),
         .data_out (data_out[1])
     );
 
     weight_sram u_sram2 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[2]),
-        .write    (sram_write[2]),
+        .enable   (sram_enable[0][1]),
+        .write    (sram_write[0][1]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[0]),
+        .mask     (sram_mask[0]),
         .data_out (data_out[2])
     );
 
     weight_sram u_sram3 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[3]),
-        .write    (sram_write[3]),
+        .enable   (sram_enable[1][1]),
+        .write    (sram_write[1][1]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[1]),
+        .mask     (sram_mask[1]),
         .data_out (data_out[3])
     );
 
     weight_sram u_sram4 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[4]),
-        .write    (sram_write[4]),
+        .enable   (sram_enable[0][2]),
+        .write    (sram_write[0][2]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[0]),
+        .mask     (sram_mask[0]),
         .data_out (data_out[4])
     );
 
     weight_sram u_sram5 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[5]),
-        .write    (sram_write[5]),
+        .enable   (sram_enable[1][2]),
+        .write    (sram_write[1][2]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[1]),
+        .mask     (sram_mask[1]),
         .data_out (data_out[5])
     );
 
     weight_sram u_sram6 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[6]),
-        .write    (sram_write[6]),
+        .enable   (sram_enable[0][3]),
+        .write    (sram_write[0][3]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[0]),
+        .mask     (sram_mask[0]),
         .data_out (data_out[6])
     );
 
     weight_sram u_sram7 (
         .clk      (clk),
-        .enable   (sram_read | sram_write[7]),
-        .write    (sram_write[7]),
+        .enable   (sram_enable[1][3]),
+        .write    (sram_write[1][3]),
         .read     (sram_read),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .data_in  (sram_data[1]),
+        .mask     (sram_mask[1]),
         .data_out (data_out[7])
     );
 
@@ -171,6 +173,7 @@ module weight_store (
         ADDRESS,
         SAMPLE,
         CAPTURE,
+        SELECT,
         RELEASE
     } access_state_t;
 
@@ -217,6 +220,9 @@ module weight_store (
                     state <= CAPTURE;
                 end
                 CAPTURE: begin
+                    state <= SELECT;
+                end
+                SELECT: begin
                     state        <= RELEASE;
                     access_ack   <= 1'b1;
                     access_error <= 1'b0;
@@ -250,56 +256,149 @@ module weight_store (
     end
 
     // -----------------------------------------------------------------------
-    // Write data and mask
+    // SRAM rows
     // -----------------------------------------------------------------------
 
-    // Loaded at the edge where the feeder takes bus_word
-    logic        write_clk;
-    logic [47:0] write_mask;
+    // Each row assembles its own write word and selects its own read word
+    // beside its SRAM pins, so that one 32-bit word crosses the weight block
+    // each way. The even row (g_row[0]) is fenced into the tree strip by its
+    // instance name.
+    logic [1:0][31:0] row_data;
+    logic [1:0][5:0]  row_bytes;
+    logic [1:0][31:0] row_word;
 
-    assign write_mask = access_upper ? {{8{access_wstrb[1]}}, {8{access_wstrb[0]}}, 32'h0}
-                                     : {16'h0, {8{access_wstrb[3]}}, {8{access_wstrb[2]}},
-                                               {8{access_wstrb[1]}}, {8{access_wstrb[0]}}};
+    for (genvar q = 0; q < 2; q++) begin : g_row
+        weight_row #(
+            .ROW (q)
+        ) u_row (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .load         (bus_request),
+            .access_write (access_write),
+            .access_sram  (access_sram),
+            .access_upper (access_upper),
+            .access_wdata (access_wdata),
+            .access_wstrb (access_wstrb),
+            .sram_read    (sram_read),
+            .sram_enable  (sram_enable[q]),
+            .sram_write   (sram_write[q]),
+            .write_data   (row_data[q]),
+            .write_bytes  (row_bytes[q]),
+            .read_load    (state == CAPTURE),
+            .captured     ({capture[6+q], capture[4+q], capture[2+q], capture[q]}),
+            .read_word    (row_word[q])
+        );
 
-    clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (bus_request),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-    );
+        // The upper register's bits 15:0 land on word bits 47:32
+        assign sram_data[q] = {row_data[q][15:0], row_data[q]};
 
-    // The upper register's bits 15:0 land on word bits 47:32
-    always_ff @(posedge write_clk) begin
-        sram_data <= {access_wdata[15:0], access_wdata};
-        sram_mask <= write_mask;
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            sram_write <= 8'h00;
-        else if (bus_request && access_write)
-            sram_write <= 8'h01 << access_sram;
-        else
-            sram_write <= 8'h00;
+        for (genvar b = 0; b < 6; b++) begin : g_byte
+            assign sram_mask[q][8*b +: 8] = {8{row_bytes[q][b]}};
+        end
     end
 
     // -----------------------------------------------------------------------
     // Read data
     // -----------------------------------------------------------------------
 
-    logic        rdata_clk;
-    logic [47:0] selected;
-
-    assign selected = capture[access_sram];
+    logic rdata_clk;
 
     clock_gate u_rdata_gate (
         .clk         (clk),
-        .enable      (state == CAPTURE),
+        .enable      (state == SELECT),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );
 
     always_ff @(posedge rdata_clk)
-        access_rdata <= access_upper ? {16'h0, selected[47:32]} : selected[31:0];
+        access_rdata <= row_word[access_sram[0]];
+
+endmodule
+
+// ===========================================================================
+// SRAM row
+// ===========================================================================
+
+module weight_row #(
+    parameter int ROW = 0
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+    input  logic             load,
+    input  logic             access_write,
+    input  logic [2:0]       access_sram,
+    input  logic             access_upper,
+    input  logic [31:0]      access_wdata,
+    input  logic [3:0]       access_wstrb,
+    input  logic             sram_read,
+    output logic [3:0]       sram_enable,
+    output logic [3:0]       sram_write,
+    output logic [31:0]      write_data,
+    output logic [5:0]       write_bytes,
+    input  logic             read_load,
+    input  logic [3:0][47:0] captured,
+    output logic [31:0]      read_word
+);
+
+    // -----------------------------------------------------------------------
+    // Write enables
+    // -----------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            sram_write <= 4'h0;
+        else if (load && access_write && access_sram[0] == 1'(ROW))
+            sram_write <= 4'h1 << access_sram[2:1];
+        else
+            sram_write <= 4'h0;
+    end
+
+    assign sram_enable = {4{sram_read}} | sram_write;
+
+    // -----------------------------------------------------------------------
+    // Write word, byte mask and read select
+    // -----------------------------------------------------------------------
+
+    // Loaded at the edge where the feeder takes bus_word. The word and the
+    // byte mask leave the row unexpanded, so that synthesis puts no buffer
+    // between one register and two output bits.
+    logic       load_clk;
+    logic [1:0] column;
+    logic       upper;
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+        write_data  <= access_wdata;
+        write_bytes <= access_upper ? {access_wstrb[1:0], 4'h0} : {2'b00, access_wstrb};
+        column      <= access_sram[2:1];
+        upper       <= access_upper;
+    end
+
+    // -----------------------------------------------------------------------
+    // Read word
+    // -----------------------------------------------------------------------
+
+    logic        read_clk;
+    logic [47:0] selected;
+
+    assign selected = captured[column];
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk)
+        read_word <= upper ? {16'h0, selected[47:32]} : selected[31:0];
 
 endmodule

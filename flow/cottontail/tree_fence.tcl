@@ -32,25 +32,28 @@ if {$high - $low < 20 * $row} {
 }
 
 # Members
-# The tree, the accumulators with the output buffer, and the even DOUT
-# capture registers with their clock gates. Flattened names keep the
-# escaped brackets of the generate blocks (g_capture\[2\].captured...).
+# The tree, the accumulators with the output buffer, the even DOUT
+# capture registers with their clock gates, and the even SRAM row's write
+# and read-select registers (g_row[0]). Flattened names keep the escaped
+# brackets of the generate blocks (g_capture\[2\].captured...).
 set region [odb::dbRegion_create $block tree_strip]
 odb::dbBox_create $region $west $low $east $high
 set group [odb::dbGroup_create $region tree_strip]
-set pattern {^(u_tree|u_accumulator)[./]|^u_weights[./]g_capture\\?\[[0246]\\?\][./]}
+set pattern {^(u_tree|u_accumulator)[./]|^u_weights[./]g_(capture\\?\[[0246]|row\\?\[0)\\?\][./]}
 set members 0
 set captures 0
+set row_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp $pattern $name] && ![$inst isFixed]} {
         $group addInst $inst
         incr members
-        incr captures [string match u_weights* $name]
+        incr captures [string match u_weights*g_capture* $name]
+        incr row_cells [string match u_weights*g_row* $name]
     }
 }
-if {$members < 1000 || $captures < 4 * 48} {
-    error "tree_fence: $members instances match the tree strip, $captures of them capture cells"
+if {$members < 1000 || $captures < 4 * 48 || $row_cells < 100} {
+    error "tree_fence: $members instances match the tree strip, $captures of them capture cells and $row_cells even row cells"
 }
 
 # Notch blockage
