@@ -15,13 +15,20 @@ FLAT_DEV          ?= 0
 FLAT_FAIL_ON_MISS ?= 1
 
 FLAT_TOP_RESULTS  = $(FLAT_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base
+FLAT_TOP_FINAL    = $(FLAT_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/eco
 FLAT_TILE_RESULTS = $(FLAT_ROOT)/build/tile/results/ihp-sg13g2/tile/base
 FLAT_DEV_DB       = $(firstword $(wildcard $(FLAT_TOP_RESULTS)/5_1_grt.odb $(FLAT_TOP_RESULTS)/3_place.odb) \
                               $(FLAT_TOP_RESULTS)/5_1_grt.odb)
-FLAT_TOP_DB      ?= $(if $(filter 1,$(FLAT_DEV)),$(FLAT_DEV_DB),$(FLAT_TOP_RESULTS)/6_final.odb)
-FLAT_TOP_SPEF    ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_DB      ?= $(if $(filter 1,$(FLAT_DEV)),$(FLAT_DEV_DB),$(FLAT_TOP_FINAL)/6_final.odb)
 FLAT_TILE_DB     ?= $(FLAT_TILE_RESULTS)/6_final.odb
-FLAT_TILE_SPEF   ?= $(FLAT_TILE_RESULTS)/6_final.spef
+
+# Parasitics are the sign-off's own extraction of each level, read from
+# parasitics/CORNER.spef in its sign-off folder. The slow corner takes the
+# maximum RC and the fast corner the minimum.
+FLAT_TOP_SIGNOFF  ?= $(FLAT_ROOT)/build/signoff/cottontail
+FLAT_TILE_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/tile
+FLAT_RC_CORNERS    = slow slow_1p08V_125C \
+                     fast fast_1p32V_m40C
 
 # ===========================================================================
 # Inputs
@@ -79,7 +86,8 @@ flat-sram-views:
 FLAT_ENV = FLAT_OUT=$(FLAT_WORK) FLAT_DEV=$(FLAT_DEV) FLAT_THREADS=$(FLAT_THREADS) \
            FLAT_STDCELL_LIBS="$(FLAT_STDCELL_LIBS)" FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-           FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+           FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF) \
+           FLAT_RC_CORNERS="$(FLAT_RC_CORNERS)" \
            FLAT_TILE_TOML=$(FLAT_ROOT)/signoff/tile.toml \
            FLAT_SIGNOFF_CSV=$(FLAT_ROOT)/runs/signoff.csv
 FLAT_STA = sta -no_init -no_splash -exit $(FLAT_ROOT)/scripts/flat_timing.tcl
@@ -121,27 +129,37 @@ flat-timing: flat-netlists flat-sram-views
 
 # Each case breaks one input of a slow functional session, which must then
 # stop with the message given after the case's name.
-FLAT_CASE_DIR = $(FLAT_WORK)/cases
-FLAT_CASES    = missing_tile:"instance u_tile2 is missing" \
-                spef_unknown_net:"net _000_stray not found" \
-                no_top_spef:"missing top SPEF"
+FLAT_CASE_DIR  = $(FLAT_WORK)/cases
+FLAT_SLOW_SPEF = $(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(FLAT_RC_CORNERS)).spef
+FLAT_CASES     = missing_tile:"instance u_tile2 is missing" \
+                 spef_unknown_net:"net _000_stray not found" \
+                 spef_foreign_design:"is an extraction of cottontail, not tile" \
+                 no_top_spef:"missing top SPEF" \
+                 missing_corner_spef:"missing tile SPEF .*/$(word 2,$(FLAT_RC_CORNERS)).spef"
 
 flat-test: flat-netlists flat-sram-views
 	mkdir -p $(FLAT_CASE_DIR)
+	rm -rf $(FLAT_CASE_DIR)/*.signoff
 	sed -f $(FLAT_ROOT)/tests/cases/flat_missing_tile.sed $(FLAT_TOP_NETLIST) \
 	    > $(FLAT_CASE_DIR)/missing_tile.v
-	sed -f $(FLAT_ROOT)/tests/cases/flat_spef_unknown_net.sed $(FLAT_TILE_SPEF) \
-	    > $(FLAT_CASE_DIR)/spef_unknown_net.spef
 	! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_CASE_DIR)/missing_tile.v
-	! cmp -s $(FLAT_TILE_SPEF) $(FLAT_CASE_DIR)/spef_unknown_net.spef
+	for name in spef_unknown_net spef_foreign_design; do \
+	    spef=$(FLAT_CASE_DIR)/$$name.signoff/parasitics/$(notdir $(FLAT_SLOW_SPEF)); \
+	    mkdir -p $$(dirname $$spef) || exit 1; \
+	    sed -f $(FLAT_ROOT)/tests/cases/flat_$$name.sed $(FLAT_SLOW_SPEF) > $$spef || exit 1; \
+	    ! cmp -s $(FLAT_SLOW_SPEF) $$spef || exit 1; \
+	done
+	sh $(FLAT_ROOT)/tests/cases/flat_missing_corner_spef.sh $(FLAT_TILE_SIGNOFF) \
+	    $(FLAT_CASE_DIR)/missing_corner_spef.signoff $(word 2,$(FLAT_RC_CORNERS))
 	@set -- $(FLAT_CASES); \
 	for case in "$$@"; do \
 	    name=$${case%%:*}; expected=$${case#*:}; \
 	    log=$(FLAT_CASE_DIR)/$$name.log; \
 	    case $$name in \
-	        missing_tile)     extra="FLAT_DEV=1 FLAT_TOP_NETLIST=$(FLAT_CASE_DIR)/missing_tile.v" ;; \
-	        spef_unknown_net) extra="FLAT_DEV=1 FLAT_TILE_SPEF=$(FLAT_CASE_DIR)/spef_unknown_net.spef" ;; \
-	        no_top_spef)      extra="FLAT_DEV=0 FLAT_TOP_SPEF=$(FLAT_CASE_DIR)/none.spef" ;; \
+	        missing_tile)        extra="FLAT_DEV=1 FLAT_TOP_NETLIST=$(FLAT_CASE_DIR)/missing_tile.v" ;; \
+	        spef_*)              extra="FLAT_DEV=1 FLAT_TILE_SIGNOFF=$(FLAT_CASE_DIR)/$$name.signoff" ;; \
+	        no_top_spef)         extra="FLAT_DEV=0 FLAT_TOP_SIGNOFF=$(FLAT_CASE_DIR)/none" ;; \
+	        missing_corner_spef) extra="FLAT_DEV=1 FLAT_TILE_SIGNOFF=$(FLAT_CASE_DIR)/missing_corner_spef.signoff" ;; \
 	    esac; \
 	    if env $(FLAT_ENV) FLAT_OUT=$(FLAT_CASE_DIR)/$$name FLAT_CORNER=slow FLAT_MODE=func \
 	           FLAT_SDC=$(FLAT_ROOT)/constraints/cottontail_func.sdc $$extra \

@@ -147,6 +147,7 @@ foreach variable {FLAT_STDCELL_LIBS FLAT_SRAM_LIBS} {
     }
     read_liberty [need_file [dict get $libraries $corner]]
 }
+set library_names [lmap library [get_libs *] {get_name $library}]
 
 # The top is read first, so that the tile netlist replaces any empty
 # module tile that the top's netlist carries for the black box.
@@ -229,21 +230,55 @@ proc read_parasitics {spef args} {
     return $accepted
 }
 
-set top_spef [setting FLAT_TOP_SPEF none]
-if {[file isfile $top_spef]} {
-    read_parasitics $top_spef
+# Each level's SPEF at this corner, from its sign-off folder
+set rc_corners [setting FLAT_RC_CORNERS]
+if {[llength $rc_corners] % 2 || ![dict exists $rc_corners $corner]} {
+    error "FLAT_RC_CORNERS names no extraction corner for the $corner corner"
+}
+set rc_corner [dict get $rc_corners $corner]
+
+proc corner_spef {level variable design} {
+    set spef [file join [setting $variable] parasitics $::rc_corner.spef]
+    if {![file isfile $spef] || [file size $spef] == 0} {
+        return [list $spef "missing $level SPEF $spef"]
+    }
+    set stream [open $spef r]
+    set header [read $stream 4096]
+    close $stream
+    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> name]} {
+        error "$spef has no *DESIGN line"
+    }
+    if {$name ne $design} {
+        error "$spef is an extraction of $name, not $design"
+    }
+    return [list $spef ""]
+}
+
+# OpenSTA 3.1 lets each read_spef -corner replace the corner's earlier
+# reads, which drops the top when the tiles are read. The parasitics of all
+# five reads are therefore gathered under the extraction corner's name and
+# given to a scene of the analysis corner.
+lassign [corner_spef top FLAT_TOP_SIGNOFF cottontail] top_spef problem
+if {$problem eq ""} {
+    read_parasitics $top_spef -name $rc_corner
+    line "SPEF top: $top_spef"
     set estimate 0
 } elseif {$development} {
     set estimate 1
-    puts "flat_timing: no top SPEF ($top_spef), so every top net has no wire load and the result is an estimate"
+    puts "flat_timing: $problem, so every top net has no wire load and the result is an estimate"
 } else {
-    error "missing top SPEF $top_spef"
+    error $problem
 }
-set tile_spef [need_file [setting FLAT_TILE_SPEF]]
+
+lassign [corner_spef tile FLAT_TILE_SIGNOFF tile] tile_spef problem
+if {$problem ne ""} {
+    error $problem
+}
 foreach tile $tiles {
-    set accepted [read_parasitics $tile_spef -path $tile]
+    set accepted [read_parasitics $tile_spef -name $rc_corner -path $tile]
     line "SPEF $tile: $tile_spef ($accepted expected warnings)"
 }
+define_scene $corner -mode default -liberty $library_names -spef $rc_corner
 
 # Drivers without parasitics
 # A floating output (Q_N, a clock load cell) needs none. A net is charged to

@@ -13,7 +13,7 @@ SIM_TIMEOUT      ?= 3600
 SIM_SEED         ?= 1
 SIM_KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_TILE_NETLIST ?= $(SIM_ROOT)/build/tile/results/ihp-sg13g2/tile/base/6_final.v
-SIM_TOP_NETLIST  ?= $(SIM_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base/6_final.v
+SIM_TOP_NETLIST  ?= $(SIM_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/eco/6_final.v
 SIM_TOP_PLACED   ?= $(SIM_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base/3_place.odb
 SIM_RTL_DIR      ?= $(SIM_ROOT)/rtl
 
@@ -96,12 +96,24 @@ sim-top-place-netlist:
 # Four-state reset
 # ===========================================================================
 
+# The kit's clock gate loads its registers on an unknown enable, so this
+# build copy renames it and the bench's own model of the cell is used.
+SIM_RESET_GATE  = $(SIM_TB_DIR)/reset_x/sg13g2_slgcp_1.v
+SIM_RESET_CELLS = $(SIM_DIR)/sg13g2_stdcell_reset_x.v
+
+$(SIM_RESET_CELLS): $(SIM_CELLS)
+	mkdir -p $(@D)
+	sed 's/^module sg13g2_slgcp_1 (/module sg13g2_slgcp_1_kit (/' $< > $@.tmp
+	test "$$(grep -c '^module sg13g2_slgcp_1_kit (' $@.tmp)" -eq 1
+	test "$$(grep -c '^module sg13g2_slgcp_1 ' $@.tmp)" -eq 0
+	mv $@.tmp $@
+
 # $(1) work folder, $(2) RTL folder
 define SIM_RESET_RUN
 	rm -rf $(1) && mkdir -p $(1)
 	$(SIM_IVERILOG) -DFUNCTIONAL -s reset_x_tb -o $(1)/reset_x_tb.vvp \
 	    $(SIM_TB_DIR)/reset_x/reset_x_tb.sv $(2)/*.sv $(SIM_SRAM) \
-	    $(SIM_CELLS) $(SIM_UDP) > $(1)/compile.log 2>&1 \
+	    $(SIM_RESET_GATE) $(SIM_RESET_CELLS) $(SIM_UDP) > $(1)/compile.log 2>&1 \
 	    || { grep -v 'sorry: ifnone' $(1)/compile.log | tail -20; exit 1; }
 	grep -v 'sorry: ifnone' $(1)/compile.log | sort | uniq -c
 	for order in $(SIM_RESET_ORDERS); do \
@@ -117,7 +129,7 @@ define SIM_RESET_VERDICT
 	done
 endef
 
-sim-reset-x:
+sim-reset-x: $(SIM_RESET_CELLS)
 	$(call SIM_RESET_RUN,$(SIM_DIR)/reset_x,$(SIM_RTL_DIR))
 	$(call SIM_RESET_VERDICT,$(SIM_DIR)/reset_x)
 
@@ -140,7 +152,8 @@ $(SIM_SCAN_BASELINE)/scan.log: $(SIM_CELLS_Q) $(SIM_TILE_NETLIST) $(SIM_TB_DIR)/
                                $(SIM_TB_DIR)/scan/trace_chains.py
 	$(call SIM_SCAN_RUN,$(@D),tile,$(SIM_TILE_CLOCKS),,$(SIM_TILE_NETLIST),)
 
-$(SIM_RESET_BASELINE)/core_first.log: $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_TB_DIR)/reset_x/reset_x_tb.sv
+$(SIM_RESET_BASELINE)/core_first.log: $(wildcard $(SIM_RTL_DIR)/*.sv) $(SIM_TB_DIR)/reset_x/reset_x_tb.sv \
+                                      $(SIM_RESET_GATE) $(SIM_RESET_CELLS)
 	$(call SIM_RESET_RUN,$(@D),$(SIM_RTL_DIR))
 
 sim-case-scan_%: $(SIM_SCAN_BASELINE)/scan.log

@@ -158,6 +158,25 @@ module reset_x_tb;
     $display("reset_x: MISS  %s", text);
   endfunction
 
+  // Rising clocks at a clock gate with an unknown latched enable, from the
+  // cell model, counted once both resets are released
+  string gates_unknown [$];
+  int    gate_unknown_count [$];
+  real   gate_first_unknown [$];
+
+  function automatic void unknown_enable(string gate);
+    if (!(released[CORE] && released[REGISTER]))
+      return;
+    foreach (gates_unknown[index])
+      if (gates_unknown[index] == gate) begin
+        gate_unknown_count[index]++;
+        return;
+      end
+    gates_unknown.push_back(gate);
+    gate_unknown_count.push_back(1);
+    gate_first_unknown.push_back($realtime);
+  endfunction
+
   // Sampled 1 ns after every clk edge
   logic [65:0] sample;
   int          domain;
@@ -274,6 +293,11 @@ module reset_x_tb;
       end
       $display("reset_x: %-18s %s", output_name(index), good ? "PASS" : "FAIL");
     end
+
+    foreach (gates_unknown[index])
+      miss($sformatf("%s has an unknown enable at %0d rising clocks from %0.2f ns",
+                     gates_unknown[index], gate_unknown_count[index], gate_first_unknown[index]));
+    $display("reset_x: %-18s %s", "clock_enables", gates_unknown.size() == 0 ? "PASS" : "FAIL");
 
     if (misses == 0)
       $display("reset_x: PASS");
