@@ -15,65 +15,76 @@ module fp17_add (
     // Stage 1 alignment and addition
     // -----------------------------------------------------------------------
 
-    logic [15:0] magnitude_a;
-    logic [15:0] magnitude_b;
+    // Alignment with sticky
+    // The significand is placed above two guard bits and shifted right. Any
+    // difference of 13 or more leaves only sticky bits. The sticky bit is
+    // taken from the unshifted significand and the distance, so that it is
+    // ready with the shifter output and not after it.
+    function automatic logic [13:0] align(input logic [10:0] significand,
+                                          input logic [5:0]  difference);
+        logic [12:0] window;
+        logic        sticky;
+
+        window = {significand, 2'b00} >> difference[3:0];
+        sticky = 1'b0;
+        for (int i = 0; i < 11; i++)
+            sticky |= significand[i] & (difference[3:0] > 4'(i + 2));
+
+        if (difference[5:4] != 2'b00)
+            return {13'd0, |significand};
+        return {window, sticky};
+    endfunction
+
+    logic        zero_a;
+    logic        zero_b;
     logic [10:0] significand_a;
     logic [10:0] significand_b;
-    logic [6:0]  difference_ab;
+    logic        b_larger;
+    logic [5:0]  difference_ab;
     logic [5:0]  difference_ba;
-    logic        swap;
-    logic        reverse;
+    logic [13:0] aligned_a;
+    logic [13:0] aligned_b;
     logic        sign_large;
     logic [5:0]  exponent_large;
     logic [10:0] significand_large;
-    logic [10:0] significand_small;
-    logic [5:0]  difference;
-    logic [3:0]  distance;
-    logic [25:0] spread;
-    logic        sticky_small;
-    logic [14:0] aligned_large;
-    logic [14:0] aligned_small;
+    logic [13:0] aligned_small;
     logic        subtract;
-    logic [14:0] forward_sum;
-    logic [14:0] reverse_sum;
     logic [14:0] raw_sum;
 
     // Zero operands
     // An exponent of 0 is zero whatever the fraction, so the fraction is
-    // cleared before the operands are compared.
-    assign magnitude_a   = {a[15:10], a[9:0] & {10{|a[15:10]}}};
-    assign magnitude_b   = {b[15:10], b[9:0] & {10{|b[15:10]}}};
-    assign significand_a = {|a[15:10], magnitude_a[9:0]};
-    assign significand_b = {|b[15:10], magnitude_b[9:0]};
+    // cleared before alignment.
+    assign zero_a        = a[15:10] == 6'd0;
+    assign zero_b        = b[15:10] == 6'd0;
+    assign significand_a = {!zero_a, a[9:0] & {10{!zero_a}}};
+    assign significand_b = {!zero_b, b[9:0] & {10{!zero_b}}};
 
-    // Order by exponent
-    assign difference_ab     = {1'b0, magnitude_a[15:10]} - {1'b0, magnitude_b[15:10]};
-    assign difference_ba     = magnitude_b[15:10] - magnitude_a[15:10];
-    assign swap              = difference_ab[6];
-    assign difference        = swap ? difference_ba : difference_ab[5:0];
-    assign exponent_large    = swap ? magnitude_b[15:10] : magnitude_a[15:10];
-    assign significand_large = swap ? significand_b : significand_a;
-    assign significand_small = swap ? significand_a : significand_b;
+    // Order by magnitude
+    // The fractions are compared as they arrive. They differ from the
+    // cleared ones only when both exponents are 0, and either order then
+    // gives +0. With equal magnitudes a is taken as the larger.
+    assign b_larger = b[15:0] > a[15:0];
 
-    // Alignment with sticky
-    // Any difference of 13 or more leaves only sticky bits, so the shift is
-    // clamped to 15 and the window is wide enough that nothing is lost.
-    assign distance      = difference[3:0] | {4{|difference[5:4]}};
-    assign spread        = {significand_small, 15'd0} >> distance;
-    assign sticky_small  = |spread[12:0];
-    assign aligned_large = {1'b0, significand_large, 3'b000};
-    assign aligned_small = {1'b0, spread[25:13], sticky_small};
+    // Align both ways
+    // Each operand is aligned to the other while the compare runs, so that
+    // the compare and its fanout stay off the shifter path. Only the result
+    // for the smaller operand is used.
+    assign difference_ab = a[15:10] - b[15:10];
+    assign difference_ba = b[15:10] - a[15:10];
+    assign aligned_b     = align(significand_b, difference_ab);
+    assign aligned_a     = align(significand_a, difference_ba);
+
+    // Select large and small
+    assign sign_large        = b_larger ? b[16] : a[16];
+    assign exponent_large    = b_larger ? b[15:10] : a[15:10];
+    assign significand_large = b_larger ? significand_b : significand_a;
+    assign aligned_small     = b_larger ? aligned_a : aligned_b;
 
     // Add or subtract
-    // With equal exponents b can be the larger operand. Its difference is
-    // formed in parallel and chosen by a plain fraction compare, which keeps
-    // the magnitude compare off the alignment path.
-    assign subtract    = a[16] ^ b[16];
-    assign reverse     = subtract & (difference_ab == 7'd0) & (magnitude_b[9:0] > magnitude_a[9:0]);
-    assign forward_sum = aligned_large + (aligned_small ^ {15{subtract}}) + {14'd0, subtract};
-    assign reverse_sum = {1'b0, significand_b - significand_a, 3'b000};
-    assign raw_sum     = reverse ? reverse_sum : forward_sum;
-    assign sign_large  = (swap | reverse) ? b[16] : a[16];
+    assign subtract = a[16] ^ b[16];
+    assign raw_sum  = {1'b0, significand_large, 3'b000}
+                    + ({1'b0, aligned_small} ^ {15{subtract}})
+                    + {14'd0, subtract};
 
     // Stage register
     logic        stage_clk;
@@ -100,12 +111,19 @@ module fp17_add (
 
     logic [3:0]  leading;
     logic [14:0] normalized;
-    logic [10:0] mantissa;
+    logic [9:0]  mantissa;
     logic        round_bit;
     logic        sticky;
     logic        round_up;
-    logic [11:0] rounded;
-    logic [7:0]  exponent;
+    logic [9:0]  increment;
+    logic [9:0]  fraction;
+    logic        carry;
+    logic [7:0]  exponent_base;
+    logic [7:0]  exponent_next;
+    logic        vanish_base;
+    logic        vanish_next;
+    logic        overflow_base;
+    logic        overflow_next;
     logic        vanish;
     logic        overflow;
 
@@ -119,22 +137,39 @@ module fp17_add (
 
     // Normalize
     assign normalized = stage_sum << leading;
-    assign mantissa   = normalized[14:4];
+    assign mantissa   = normalized[13:4];
     assign round_bit  = normalized[3];
     assign sticky     = |normalized[2:0];
 
     // Round to nearest even
-    // A carry out of the rounding leaves the fraction at zero, so only the
-    // exponent needs the carry.
+    // The carry into each fraction bit is formed on its own from the
+    // round-up and the bits below it. A carry out of the rounding leaves
+    // the fraction at zero, so only the exponent needs the carry.
     assign round_up = round_bit & (sticky | mantissa[0]);
-    assign rounded  = {1'b0, mantissa} + {11'd0, round_up};
-    assign exponent = {2'b00, stage_exponent} + 8'd1 - {4'd0, leading} + {7'd0, rounded[11]};
+
+    always_comb begin
+        for (int i = 0; i < 10; i++)
+            increment[i] = round_up & &(mantissa | (10'h3FF << i));
+    end
+
+    assign fraction = mantissa ^ increment;
+    assign carry    = round_up & (&mantissa);
+
+    // Exponent
+    // The exponent is formed with and without the rounding carry, and the
+    // carry picks one after the range checks.
+    assign exponent_base = {2'b00, stage_exponent} + 8'd1 - {4'd0, leading};
+    assign exponent_next = {2'b00, stage_exponent} + 8'd2 - {4'd0, leading};
 
     // Range limits
     // A result below 2^-30 is always exact, so flushing it after rounding is
     // the same as flushing it before.
-    assign vanish   = (leading == 4'd15) | exponent[7] | (exponent == 8'd0);
-    assign overflow = (exponent[7:6] == 2'b01);
+    assign vanish_base   = exponent_base[7] | (exponent_base == 8'd0);
+    assign vanish_next   = exponent_next[7] | (exponent_next == 8'd0);
+    assign overflow_base = exponent_base[7:6] == 2'b01;
+    assign overflow_next = exponent_next[7:6] == 2'b01;
+    assign vanish        = (leading == 4'd15) | (carry ? vanish_next : vanish_base);
+    assign overflow      = carry ? overflow_next : overflow_base;
 
     always_comb begin
         if (vanish)
@@ -142,7 +177,7 @@ module fp17_add (
         else if (overflow)
             sum = {stage_sign, 16'hFFFF};
         else
-            sum = {stage_sign, exponent[5:0], rounded[9:0]};
+            sum = {stage_sign, carry ? exponent_next[5:0] : exponent_base[5:0], fraction};
     end
 
 endmodule
