@@ -9,7 +9,10 @@ CHECK_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_THREADS   ?= 4
 
 CHECK_TILE_RESULTS ?= $(CHECK_ROOT)/build/tile/results/ihp-sg13g2/tile/base
-CHECK_TOP_RESULTS  ?= $(CHECK_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base
+CHECK_TOP_BASE     ?= $(CHECK_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/base
+
+# The top's final layout is the ECO's
+CHECK_TOP_RESULTS  ?= $(CHECK_ROOT)/build/cottontail/results/ihp-sg13g2/cottontail/eco
 
 # Output folders of `signoff run`
 CHECK_TILE_SIGNOFF ?= $(CHECK_ROOT)/build/signoff/tile
@@ -110,7 +113,7 @@ check-clock-tree-top:
 # ===========================================================================
 
 # The top's placed database stands in until its final layout exists.
-CHECK_TEST_TOP_DB ?= $(CHECK_TOP_RESULTS)/3_place.odb
+CHECK_TEST_TOP_DB ?= $(CHECK_TOP_BASE)/3_place.odb
 
 test-layout-checks:
 	LAYOUT_TOP_DB=$(CHECK_TEST_TOP_DB) $(CHECK_PYTHON) $(CHECK_ROOT)/tests/test_layout_checks.py

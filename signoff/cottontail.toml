@@ -8,10 +8,15 @@ patience = 4
 
 related_clocks = [["clk", "aclk"]]
 
+# The final layout is the ECO's. The ECO reads this configuration's
+# extraction of the routed layout before it, with -D layout=base.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v"
-odb   = "build/cottontail/results/ihp-sg13g2/cottontail/base/6_final.odb"
-gds   = "build/cottontail/results/ihp-sg13g2/cottontail/base/6_final.gds"
+odb   = "build/cottontail/results/ihp-sg13g2/cottontail/$layout/6_final.odb"
+gds   = "build/cottontail/results/ihp-sg13g2/cottontail/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

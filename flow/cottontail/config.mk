@@ -123,9 +123,12 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# Repair at global route is skipped as in the tile, since global-route
-# parasitics read setup about 0.6 ns worse than extraction.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Layer RC fitted to sign-off's extraction of top run 20 (layer_rc.tcl,
+# written by fit_layer_rc.py). With the platform's values the global route
+# read setup 1.7 ns better than sign-off, and with the fitted ones 0.23 ns
+# worse, so timing is repaired at global route without a setup margin.
+export LAYER_PARASITICS_FILE   = $(TOP_DIR)/layer_rc.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 
 # The trial route of the placed top (top-grt) counts the crossings of the

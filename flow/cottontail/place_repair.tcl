@@ -8,8 +8,8 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Two rounds
-# The first round may buffer, because the readback nets cross the weight
-# block. Its buffer move also stacks chains of up to twenty sg13g2_buf_1 on
+# The first round may buffer, because some nets cross the weight block.
+# Its buffer move also stacks chains of up to twenty sg13g2_buf_1 on
 # the tree's critical nets, which legalization spreads over 20 um each,
 # and the tree's worst path lost 0.5 ns. The second round therefore adds
 # no buffers and may remove them.

@@ -29,7 +29,7 @@ TOP_FLOW        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   SDC_FILE=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_SDC)
 TOP_RUN         = $(TOP_FLOW) run
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-scan top-views \
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-eco top-scan top-views \
         top-sram-views top-tile-estimate top-test-grid top-test-grt
 
 # ===========================================================================
@@ -74,9 +74,26 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-top-scan: top-final
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/scan_trace.tcl \
-	    RUN_LOG_NAME_STEM=6_scan_trace SCAN_TRACE_DB=$(TOP_RESULTS)/6_final.odb
+# The routed top is repaired by ECO in a flow variant of its own, whose
+# 6_final files are the top's final layout.
+TOP_FINAL_VARIANT = eco
+TOP_FINAL         = $(TOP_WORK)/results/ihp-sg13g2/cottontail/$(TOP_FINAL_VARIANT)
+TOP_FINAL_RUN     = $(TOP_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
+
+# The ECO reads the sign-off command's extraction of the routed top.
+TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-routed
+
+top-eco: top-final
+	rm -rf $(TOP_FINAL)
+	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics -D layout=base \
+	    --out $(TOP_ECO_SIGNOFF)
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_RESULTS=$(TOP_FINAL) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
+
+top-scan: top-eco
+	$(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/scan_trace.tcl \
+	    RUN_LOG_NAME_STEM=6_scan_trace SCAN_TRACE_DB=$(TOP_FINAL)/6_final.odb
 
 # ===========================================================================
 # Hand-off views
@@ -85,15 +102,15 @@ top-scan: top-final
 # One session a corner, so that each Liberty view has its own
 # clock-to-output. The abstract cuts its obstructions around the notch.
 TOP_HANDOFF ?= $(TOP_ROOT)/build/handoff
-TOP_VIEW     = $(TOP_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
+TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
                VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
 
-top-views: top-final
+top-views: top-eco
 	rm -rf $(TOP_HANDOFF)
 	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1 \
 	    VIEWS_NOTCH="$(TOP_NOTCH)"
 	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
 	cp $(TOP_ROOT)/constraints/cottontail.sdc $(TOP_ROOT)/constraints/cottontail_func.sdc \
 	    $(TOP_ROOT)/constraints/cottontail_shift.sdc $(TOP_HANDOFF)/
 	cd $(TOP_HANDOFF) && sha1sum * > SHA1SUMS

@@ -1,0 +1,177 @@
+# ===========================================================================
+# eco.tcl  Timing and electrical repair of the routed top
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_RESULTS)
+file mkdir $eco_dir
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+# The sign-off command's extraction of the routed top at its slow and fast
+# corners. The flow's own extraction read the readback path 4.8 ns faster
+# and found none of sign-off's slew misses on top run 20.
+read_spef -corner slow [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
+read_spef -corner fast [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
+
+proc summary {label} {
+    set line [format "eco: %-6s slow setup %7.3f ns (tns %9.3f), fast hold %7.3f ns, slow hold %7.3f ns, slew %d, capacitance %d" \
+        $label \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts $line
+    return $line
+}
+
+set before [summary before]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+remove_fillers
+
+# Start state
+# A net is routed again when a pin on it was added, removed or moved.
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins "[$inst getName]/[[$term getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+set start_pins [dict create]
+set start_masters [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_pins [$net getName] [net_pins $net]
+}
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Slew and capacitance first, then setup, then hold with the flow's margin.
+# Rebuffer chains are removed as in the tree stage.
+source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
+remove_chains
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_masters $name]
+        && [dict get $start_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name]} {
+        incr added
+    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed 0
+dict for {name master} $start_masters {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# ===========================================================================
+# Route
+# ===========================================================================
+
+# The detailed router can't read back its own paths that begin or end in
+# an extended point at an SRAM pin (DRT-1010, 63 nets of top run 20), so
+# those nets are routed again as well.
+proc extended {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+            return 1
+        }
+    }
+}
+
+set rerouted 0
+set extended 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+        if {$wire eq "NULL" || ![extended $wire]} continue
+        incr extended
+    }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $rerouted nets routed again ($extended for extended points)"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ===========================================================================
+# Result
+# ===========================================================================
+
+# Unchanged nets keep the sign-off extraction and changed ones the
+# resizer's estimate, so these figures are estimates.
+set after [summary after]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+set stream [open $::env(REPORTS_DIR)/7_eco.rpt w]
+puts $stream $before
+puts $stream $after
+puts $stream "eco: $added cells added, $removed removed, $resized resized, $rerouted nets routed again"
+close $stream
+
+write_db $eco_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+file copy -force $eco_dir/6_1_fill.sdc $eco_dir/5_route.sdc
