@@ -301,6 +301,33 @@ registers, the lower holding bits 31 to 0 and the upper bits 47 to 32 in its
 bits 15 to 0. A write changes only the bytes that its strobes select, by the
 SRAM's bit mask.
 
+Each SRAM row has its own write and readback registers beside its pins, the
+even row's in the tree strip and the odd row's in the south strip. A row
+builds the 48-bit word and bit mask from the 32-bit register word, its
+strobes and the upper/lower select, and selects the 32-bit register word of
+a read from its four capture registers, so one 32-bit word crosses the
+weight block in each direction. The table below gives the sequence of an
+access in ``clk`` edges after edge 0, the ``aclk`` edge at which the
+register port raises the request. The response times at the register port
+follow from it (interface, section 3.7).
+
+==== ============================================================ ===========
+edge event                                                        unit
+==== ============================================================ ===========
+1    request taken, word address registered for the feeder        weight
+                                                                  store
+2    SRAM address and read enable registered, write enables,      feeder,
+     write word, byte mask and read select registered in each row SRAM rows
+3    SRAMs sample, a write is acknowledged                        SRAM
+4    read data captured beside the SRAM pins                      weight
+                                                                  store
+5    selected 32-bit word registered in each row                  SRAM rows
+6    word of the addressed row registered, read acknowledged      weight
+                                                                  store
+8    read response registered (a write response at edge 4)        register
+                                                                  port
+==== ============================================================ ===========
+
 A weight access is done only while ``run`` is 0 and the datapath is idle.
 Any other weight access is answered SLVERR and leaves the memory unchanged,
 because at full rate every SRAM cycle of a frame is a read. The register
@@ -400,6 +427,11 @@ tile's two chains are ports of the tile.
 Each pipeline register group is clocked through a ``clock_gate``
 (sg13g2_slgcp_1) enabled by the valid bit of the data that it captures, with the test enable
 driven by ``scan_en``. Valid bits and control registers are clocked freely.
+The feeder's copy of the pixel beat is the exception. Its gate is enabled
+from registers at every edge at which a beat that must be kept can be
+accepted, and the even beat is loaded from the copy one edge after its
+acceptance, because an enable decoded from the pixel pins would reach the
+even gate, which sees the clock early (section 12), too late.
 
 10 Sizing
 =========
@@ -465,13 +497,14 @@ north strip      y 1,030 to 1,060      pixel pins near the centre, input and
                                        release registers, lane pipeline
 tile row         y 669.06 to 1,028.16  tiles 0 to 3 at x 224.16 + 525.60 t,
                                        24.96 um apart, 0 and 1 mirrored (MY)
-tree strip       y 404.46 to 665.28    even capture registers, tree, wire
-                                       stages, accumulators, output buffer
+tree strip       y 404.46 to 665.28    even capture, write and readback
+                                       registers, tree, wire stages,
+                                       accumulators, output buffer
 weight block     y 152 to 400          even SRAMs (MX, pins up) back to
                                        back with odd SRAMs (R0, pins down),
                                        columns 20 um apart
-south strip      y 0 to 147            odd capture registers, write and
-                                       readback path, register file
+south strip      y 0 to 147            odd capture, write and readback
+                                       registers, register file
 south pins       south edge, west of   coef_*, s_axi_*, clocks, resets,
                  the notch             scan
 ================ ===================== ======================================
@@ -487,8 +520,9 @@ TopMetal1 tracks of the kit's 2.28 um pitch across the weight block (top
 runs, section 4). That pitch is narrower than the layer's 1.64 um width
 plus 1.64 um spacing, so only tracks 3.28 um apart can all be used, which
 leaves about 480. The nets that must cross are the 192 odd weights, the
-address and controls, the write and readback buses, and the coefficient
-beat with its handshake, about 350 in all.
+SRAM address and controls, the 32-bit write word with its strobes and
+select, the 32-bit read word, and the coefficient beat with its handshake,
+about 350 in all.
 
 12 Clock structure
 ==================
@@ -566,3 +600,72 @@ output register to ``coef_*``          7.5 - 2.6 - 0.23 = 4.67 ns
 wire with repeaters                    about 0.4 ns per mm on Metal3 to
                                        Metal5, not yet measured
 ====================================== =====================================
+
+15 Verification
+===============
+
+The top-level testbench drives the block at its ports only. It compares
+every coefficient beat with the reference model's vectors and checks every
+register response and handshake against the rules of this specification
+and of the interface description. Each run is named by its ``+test``
+argument. The table below gives the run that covers each rule of the resets
+(8.2). Every reset that a run applies after its start lasts exactly six
+``clk`` periods, the minimum of 8.2, and the runs other than ``resets``
+start from eight periods of both resets.
+
+============================== ========= ==========================================
+rule                           run       cover
+============================== ========= ==========================================
+``rst_n`` alone                resets    core reset with frames in flight and a
+                                         result waiting: ``STATUS.CORE_RESET``
+                                         read 1, flags, counters and
+                                         ``FRAME_COUNT`` cleared, ``CONTROL`` and
+                                         the weights kept, and the next frames'
+                                         coefficient beats checked from
+                                         coefficients 0 and 1 on
+``aresetn`` alone              resets    register reset with a frame open:
+                                         ``CONTROL`` reads 0, the open frame
+                                         completes, core status kept
+both resets together           resets    both resets with frames in flight, then
+                                         the reset values and a new frame
+reset in mid-traffic           resets    each of the three cases above, with
+                                         ``coef_ready`` at 70%
+handshake outputs masked       resets    ``pixel_ready`` and ``coef_valid`` checked
+                                         0 in every ``clk`` cycle, and the five
+                                         ``s_axi`` handshake outputs in every
+                                         ``aclk`` cycle, of every reset after the
+                                         start
+first cycle after ``aresetn``  resets    a read held through the reset, presented
+                                         at the first ``aclk`` edge after the
+                                         release, must not be accepted earlier
+                                         and must be accepted within 16 edges
+first cycle after ``rst_n``    resets    a weight read presented from the first
+                                         ``aclk`` edge after the release of each
+                                         core reset of the weight access sweep,
+                                         and pixel beats held valid through the
+                                         core reset in traffic, with
+                                         ``pixel_ready`` due within eight cycles
+minimum length, each alone     resets    every core-only and register-only reset
+                                         of the run
+minimum length, together       resets    every joint reset of the run
+random start state             resets    20 to 60 cycles of random values on the
+                                         pixel, coefficient and register port
+                                         inputs before the first reset
+reset in each cycle of a       resets    core, register and joint resets at every
+weight access                            ``clk`` edge from two edges before a
+                                         weight write or read is accepted to two
+                                         after its response, with the word and
+                                         the first access after the reset checked
+reset in each cycle of an      resets    the same sweep over an ``ERROR_FLAGS``
+``ERROR_FLAGS`` clear                    clear, then a new flag that must stay
+                                         set until it is cleared
+reset in each cycle of a       none      not covered
+``CONTROL`` write
+reset in each cycle of a core  none      not covered. ``STATUS`` is read back to
+status read                              back during one core reset, about every
+                                         second ``aclk`` cycle
+============================== ========= ==========================================
+
+The bench starts its registers from zero. Random register contents at the
+start are left to the gate-level simulation of sign-off, which repeats
+every run from random states.

@@ -217,11 +217,247 @@ def small_case():
     return image, good_stream(random_datas(rng, 256) for _ in range(2))
 
 
+# ---------------------------------------------------------------------------
+# Datapath case
+# ---------------------------------------------------------------------------
+
+# Each coefficient of a frame sums either one product alone or a few exact
+# integer terms, so that one wrong addition or product shows in it. An exact
+# zero is also kept alone, because a wrong count there gives only a tiny
+# value that any other term would absorb. Pairs 0 to 63 serve the additions,
+# with weights of +1.0 and -1.0, and pairs 64 to 127 the products. Pair j
+# belongs to coefficient j mod 8 and holds zero weights for the other seven.
+
+LEADING_COUNTS = tuple(range(13)) + (15,)
+
+
+def leading_count(a, b):
+    """Leading zeros of the 15-bit aligned sum of two FP17 numbers.
+
+    0 is a carry out, 1 a sum in the binade of the larger operand, and each
+    binade lost to cancellation adds one. 15 is an exact zero."""
+    exact = model.fp17_scaled(a) + model.fp17_scaled(b)
+    exponents = [model.fp17_fields(number)[1] for number in (a, b)]
+    if exact == 0:
+        return 15
+    return max(exponents) + model.SIGNIFICAND_BITS + 1 - abs(exact).bit_length()
+
+
+def signed(weight, sign):
+    return weight | 0x800 if sign < 0 else weight
+
+
+# Adder pairs by role (pair // 8): the adder stage and the weight sign of
+# each (tile, parity), None for a zero weight
+ADDER_ROLES = {
+    0: ("tile",    lambda t, q: -1 if q else 1),
+    1: ("tile",    lambda t, q: 1),
+    2: ("level 1", lambda t, q: None if q else (-1 if t % 2 else 1)),
+    3: ("level 1", lambda t, q: None if q else 1),
+    4: ("level 2", lambda t, q: None if q else (-1 if t == 2 else 1)),
+    5: ("level 2", lambda t, q: None if q else 1),
+    6: ("lane",    lambda t, q: 1 if (t, q) == (0, 0) else None),
+    7: ("lane",    lambda t, q: {(0, 0): -1, (0, 1): 1}.get((t, q))),
+}
+
+
+def operand_pair(rng, leading):
+    """Pixels x and y such that x - y (or x + y for count 0) has the given
+    leading count, with both exact as FP17 products at weight 1.0."""
+    if leading == 0:
+        x = rng.randrange(1024, 2048)
+        return x, 1024 + (x % 2) + 2 * rng.randrange(511)
+    if leading == 15:
+        x = rng.randrange(1, 2048)
+        return x, x
+    if leading == 12:
+        return 2048, 2047
+    if leading == 1:
+        x = rng.randrange(1025, 2048)
+        return x, rng.randrange(1, x - 1023)
+    difference = rng.randrange(1 << (11 - leading), 1 << (12 - leading))
+    y = rng.randrange(1024, 2048 - difference)
+    return y + difference, y
+
+
+def adder_items(rng, n):
+    """Settings (beat, tile, pixel) for every leading count in every adder of
+    lane n mod 4, half of them for each of the lane's two coefficients."""
+    items = []
+    places = {"tile": (0, 1, 2, 3), "level 1": (0, 2), "level 2": (0,), "lane": (0,)}
+    for stage in ("tile", "level 1", "level 2", "lane"):
+        for place in places[stage]:
+            for index, leading in enumerate(LEADING_COUNTS):
+                if index % 2 != n // 4:
+                    continue
+                x, y = operand_pair(rng, leading)
+                if leading != 0 and rng.getrandbits(1):
+                    x, y = y, x
+                operands = (model.product(x, ONE), model.product(y, MINUS_ONE if leading else ONE))
+                if leading_count(*operands) != leading:
+                    raise ValueError(f"pixels {x} and {y} miss leading count {leading}")
+                role = {"tile": 0, "level 1": 2, "level 2": 4, "lane": 6}[stage]
+                if leading == 0 and stage != "lane":
+                    role += 1
+                pair = 8 * role + n
+                if stage == "tile":
+                    settings = [(2 * pair, place, x), (2 * pair + 1, place, y)]
+                elif stage == "level 1":
+                    settings = [(2 * pair, place, x), (2 * pair, place + 1, y)]
+                elif stage == "level 2":
+                    settings = [(2 * pair, 0, x), (2 * pair, 2, y)]
+                else:
+                    later = 8 * 7 + n
+                    settings = [(2 * pair, 0, x), (2 * later + (leading == 0), 0, y)]
+                items.append((settings, stage == "lane" or leading == 15))
+    return items
+
+
+def normalizer_items(rng, n):
+    """Pixels with the leading one at every position, and the smallest
+    pixels, into each normalizer, spread over the coefficients."""
+    items = []
+    pair = 8 + n
+    for tile in range(model.TILES):
+        for parity in range(2):
+            pixels = [1, 2, 3] + [(1 << e) | rng.getrandbits(e) for e in range(2, 11)] + [4094]
+            for index, pixel in enumerate(pixels):
+                if (index + 2 * tile + parity) % 8 == n:
+                    items.append(([(2 * pair + parity, tile, pixel)], False))
+    return items
+
+
+def product_ties(fraction):
+    """Pixels whose product with weight fraction f is a rounding tie, with the
+    cases (digit, digit value, rounded down) of the pixel's 12-bit
+    significand, in two-bit digits, that each reaches."""
+    ties = []
+    for pixel in range(1, 4096):
+        exact = pixel * (64 + fraction)
+        dropped = exact.bit_length() - model.SIGNIFICAND_BITS
+        if dropped <= 0 or exact % (1 << dropped) != 1 << (dropped - 1):
+            continue
+        significand = pixel << (12 - pixel.bit_length())
+        down = (exact >> dropped) % 2 == 0
+        cases = {(d, (significand >> (2 * d)) & 3, down) for d in range(6)
+                 if (significand >> (2 * d)) & 3}
+        ties.append((pixel, cases))
+    return ties
+
+
+def product_items(weights, n):
+    """Products at rounding ties, each alone in its coefficient, until every
+    multiplier of lane n mod 4 has met every digit value at every digit
+    position with the tie rounded up and down."""
+    items = []
+    ties = {}
+    for tile in range(model.TILES):
+        for parity in range(2):
+            options = []
+            for role in range(8):
+                pair = 64 + 8 * role + n
+                fraction = weights[tile, parity, pair, n] & 0x3F
+                if fraction not in ties:
+                    ties[fraction] = product_ties(fraction)
+                options += [(pair, pixel, cases) for pixel, cases in ties[fraction]]
+            wanted = set().union(*(cases for _, _, cases in options))
+            while wanted:
+                pair, pixel, cases = max(options, key=lambda o: (len(o[2] & wanted), -o[1]))
+                wanted -= cases
+                items.append(([(2 * pair + parity, tile, pixel)], True))
+    return items
+
+
+def exact_terms(settings, weights, n):
+    """True if coefficient n of a frame with these pixels is formed without
+    any rounding."""
+    def exact_add(a, b):
+        result = model.add(a, b)
+        return result, model.fp17_scaled(result) == model.fp17_scaled(a) + model.fp17_scaled(b)
+
+    pixels = {(beat, tile): pixel for beat, tile, pixel in settings}
+    running = 0
+    for pair in sorted({beat // 2 for beat, _, _ in settings}):
+        sums = []
+        for tile in range(model.TILES):
+            products = []
+            for parity in range(2):
+                pixel = pixels.get((2 * pair + parity, tile), 0)
+                weight = weights.get((tile, parity, pair, n), 0)
+                products.append(model.product(pixel, weight))
+                if model.fp17_value(products[-1]) != pixel * model.fp12_value(weight):
+                    return False
+            sums.append(exact_add(*products))
+        left = exact_add(sums[0][0], sums[1][0])
+        right = exact_add(sums[2][0], sums[3][0])
+        tree = exact_add(left[0], right[0])
+        running, exact = exact_add(running, tree[0])
+        if not all(ok for _, ok in sums + [left, right, tree]) or not exact:
+            return False
+    return True
+
+
+def datapath_case():
+    rng = random.Random(0xC0774)
+    weights = {}
+
+    # adder weights
+    for pair in range(64):
+        _, sign_of = ADDER_ROLES[pair // 8]
+        for tile in range(model.TILES):
+            for parity in range(2):
+                sign = sign_of(tile, parity)
+                if sign is not None:
+                    weights[tile, parity, pair, pair % 8] = signed(ONE, sign)
+
+    # product weights, tie-friendly fractions first
+    fractions = [0, 32, 16, 48, 8, 24, 40, 56] + [rng.randrange(64) for _ in range(8)]
+    for pair in range(64, 128):
+        for tile in range(model.TILES):
+            for parity in range(2):
+                fraction = fractions[(pair - 64) // 8 + 8 * ((pair % 8) // 4)]
+                weight = (rng.randrange(8, 22) << 6) | fraction
+                weights[tile, parity, pair, pair % 8] = signed(weight, rng.choice((1, -1)))
+
+    image = weight_image(lambda tile, parity, pair, n: weights.get((tile, parity, pair, n), 0))
+
+    # First fit of the items into frames, coefficient by coefficient. An item
+    # marked alone takes a frame of its own.
+    schedules = []
+    for n in range(model.COEFFICIENTS):
+        items = adder_items(rng, n) + normalizer_items(rng, n) + product_items(weights, n)
+        frames = []
+        for settings, alone in items:
+            for frame in frames:
+                if frame["alone"] or alone:
+                    continue
+                used = {(beat, tile) for beat, tile, _ in frame["settings"]}
+                if any((beat, tile) in used for beat, tile, _ in settings):
+                    continue
+                if exact_terms(frame["settings"] + settings, weights, n):
+                    frame["settings"] += settings
+                    break
+            else:
+                frames.append({"settings": list(settings), "alone": alone})
+        schedules.append(frames)
+
+    frames = []
+    for f in range(max(len(schedule) for schedule in schedules)):
+        pixels = [[0] * model.TILES for _ in range(model.PIXELS_PER_FRAME)]
+        for schedule in schedules:
+            if f < len(schedule):
+                for beat, tile, pixel in schedule[f]["settings"]:
+                    pixels[beat][tile] = pixel
+        frames.append(lane_frame(lambda k, t: pixels[k][t]))
+    return image, good_stream(frames)
+
+
 CASES = {
     "workload": workload_case,
     "corners":  corners_case,
     "frames":   frames_case,
     "small":    small_case,
+    "datapath": datapath_case,
 }
 
 

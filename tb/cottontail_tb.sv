@@ -11,7 +11,7 @@ module cottontail_tb;
   // =========================================================================
 
   localparam int WEIGHT_WORDS    = 2048;
-  localparam int MAX_BEATS       = 16384;
+  localparam int MAX_BEATS       = 32768;
   localparam int MAX_COEFS       = 4096;
   localparam int MAX_IDS         = 32768;
 
@@ -1228,12 +1228,29 @@ module cottontail_tb;
   // =========================================================================
 
   task automatic test_corners();
+    int release_at;
     load_case("corners");
     start_bench(1'b0);
+    watchdog = 400000;
     load_weights();
     set_run(1'b1);
     queue_beats(0, beat_total, 1'b1);
     wait_stream("corners");
+    check_case_totals();
+
+    // datapath case
+    // A core reset clears FRAME_COUNT, so the second case's totals start
+    // from zero as its status file expects.
+    set_run(1'b0);
+    load_case("datapath");
+    pulse_reset(1'b1, 1'b0, release_at);
+    wait_idle("before the datapath case");
+    beats_sent = 0;
+    coef_beats = 0;
+    load_weights();
+    set_run(1'b1);
+    queue_beats(0, beat_total, 1'b1);
+    wait_stream("datapath");
     check_case_totals();
   endtask
 
@@ -1452,6 +1469,81 @@ module cottontail_tb;
     note($sformatf("clear sweep of flag %0d, offsets from -3: %s", flag, pattern));
   endtask
 
+  // An odd beat with pixel_last abandons its frame and returns the credit at
+  // its own edge, while run is already 0. A write of a word that the beat's
+  // pair would read, and its readback, then start at each aclk edge from
+  // three edges before the abandoning beat to nine after it. The abandoning
+  // beat must release no pair, so none of these accesses may meet its reads.
+  task automatic abandon_access_sweep();
+    int          abandon_beat;
+    int          abandon_edge;
+    int          index;
+    int          upper;
+    int          write_id;
+    int          read_id;
+    int          first_done;
+    logic [31:0] data;
+    logic [31:0] expected;
+    string       pattern;
+
+    first_done = 99;
+    pattern    = "";
+    for (int k = -3; k <= 9; k += 2) begin
+      restore_weights();
+      set_run(1'b1);
+      abandon_beat      = 2 * $urandom_range(100, 60) + 1;
+      source_not_before = next_aclk_edge(cycle + 8);
+      abandon_edge      = source_not_before + abandon_beat;
+      for (int beat = 0; beat <= abandon_beat; beat++)
+        queue_raw(beat == 0, beat == abandon_beat, 48'({$urandom, $urandom}));
+      wait_beats(beats_sent + 10, "abandon sweep");
+      set_run(1'b0);
+
+      // access to the pair's word
+      index    = 256 * $urandom_range(7, 0) + 2 * (abandon_beat / 2) + $urandom_range(1, 0);
+      upper    = $urandom_range(1, 0);
+      data     = $urandom;
+      write_id = post_write(weight_addr(index, upper), data, 4'hF, abandon_edge + k, abandon_edge + k);
+      wait_write(write_id);
+      read_id = post_read(weight_addr(index, upper));
+      wait_read(read_id);
+      wait_sent("abandon sweep");
+      if (last_beat_edge != abandon_edge)
+        fail($sformatf("bench: abandoning beat at edge %0d, not %0d", last_beat_edge, abandon_edge));
+
+      // responses
+      if (wr_resp[write_id] == OKAY && wr_b_edge[write_id] <= abandon_edge)
+        fail($sformatf("weight write answered OKAY at edge %0d, before the abandoning beat at edge %0d",
+                       wr_b_edge[write_id], abandon_edge));
+      if (wr_resp[write_id] == SLVERR && wr_aw_edge[write_id] > abandon_edge &&
+          wr_w_edge[write_id] > abandon_edge)
+        fail($sformatf("weight write accepted at edge %0d, after the abandoning beat at edge %0d, refused",
+                       wr_w_edge[write_id], abandon_edge));
+      if (wr_resp[write_id] == SLVERR && first_done != 99)
+        fail($sformatf("weight write at offset %0d refused after one at offset %0d was done", k, first_done));
+      if (wr_resp[write_id] == OKAY) begin
+        shadow[index] = merge_write(shadow[index], upper, data, 4'hF);
+        if (first_done == 99)
+          first_done = k;
+      end
+      pattern = {pattern, (wr_resp[write_id] == OKAY) ? "D" : "r"};
+
+      // readback and memory
+      expected = weight_reg(shadow[index], upper);
+      if (rd_resp[read_id] != OKAY)
+        fail($sformatf("readback at offset %0d after the abandoning beat answered %b", k, rd_resp[read_id]));
+      else if (rd_data[read_id] !== expected)
+        fail($sformatf("readback at offset %0d of SRAM %0d word %0d gave %h, expected %h", k, index / 256,
+                       index % 256, rd_data[read_id], expected));
+      check_word(index, $sformatf("word after the access at offset %0d", k));
+      check_word(index ^ 1, $sformatf("other half of the pair after the access at offset %0d", k));
+      read_expect(STATUS, 32'h1, OKAY, "STATUS after the abandon sweep trial");
+    end
+    note($sformatf("weight access around an abandoning odd beat, offsets from -3 in aclk steps (D done, r refused): %s",
+                   pattern));
+    restore_weights();
+  endtask
+
   task automatic test_frames();
     logic [31:0] flags;
     int          last_frame;
@@ -1483,6 +1575,11 @@ module cottontail_tb;
     clear_sweep(STRAY_BEAT);
     clear_sweep(EARLY_LAST);
     check_status_model("after the clear sweeps");
+
+    // weight access after an abandoning odd beat
+    abandon_access_sweep();
+    check_status_model("after the abandon sweep");
+    set_run(1'b1);
 
     // last frame, then without pixel_last
     last_frame = coef_total / 4 - 1;
@@ -1853,6 +1950,12 @@ module cottontail_tb;
       queue_frame(i % 2);
   endtask
 
+  function automatic string reset_kind(bit core, bit regs);
+    if (core && regs)
+      return "core and register";
+    return core ? "core" : "register";
+  endfunction
+
   // One reset of the chosen kind at a given offset from the acceptance of
   // one weight write or read, with the word checked afterwards.
   task automatic reset_trial(bit core, bit regs, bit is_write, int offset, int index, int upper);
@@ -1867,8 +1970,7 @@ module cottontail_tb;
     bit          done;
     string       where;
 
-    where    = $sformatf("%s%s reset at offset %0d of a weight %s", core ? "core" : "",
-                         regs ? (core ? " and register" : "register") : "", offset,
+    where    = $sformatf("%s reset at offset %0d of a weight %s", reset_kind(core, regs), offset,
                          is_write ? "write" : "read");
     old_word = shadow[index];
     data     = upper ? {16'($urandom), ~old_word[47:32]} : ~old_word[31:0];
@@ -1940,6 +2042,53 @@ module cottontail_tb;
     // restore
     if (done && is_write)
       write_expect(weight_addr(index, upper), weight_reg(old_word, upper), 4'hF, OKAY, {where, ", restore"});
+  endtask
+
+  // One reset of the chosen kind at a given offset from the acceptance of an
+  // ERROR_FLAGS clear, which crosses from aclk to clk as a pulse. A new flag
+  // raised after the reset must then stay set until it is cleared.
+  task automatic clear_reset_trial(bit core, bit regs, int offset);
+    int          id;
+    int          start;
+    int          release_at;
+    logic [31:0] value;
+    string       where;
+
+    where = $sformatf("%s reset at offset %0d of an ERROR_FLAGS clear", reset_kind(core, regs), offset);
+    queue_raw(1'b0, 1'b0, 48'($urandom));
+    wait_sent(where);
+    wait_cycles(8);
+    start = next_aclk_edge(cycle + 6);
+    id = post_write(ERROR_FLAGS, 32'h1 << STRAY_BEAT, 4'hF, start, start);
+
+    // reset
+    while (cycle + 1 < start + offset) after_edge();
+    pulse_reset(core, regs, release_at);
+    if (assert_edge != start + offset)
+      fail($sformatf("bench: %s asserted after edge %0d", where, assert_edge));
+    wait_write(id);
+    wait_idle(where);
+
+    // flag after the reset
+    read_value(ERROR_FLAGS, value, where);
+    if (core && value !== 32'h0)
+      fail($sformatf("%s: ERROR_FLAGS is %h after the core reset", where, value));
+    if (value & ~(32'h1 << STRAY_BEAT))
+      fail($sformatf("%s: ERROR_FLAGS is %h with only STRAY_BEAT raised", where, value));
+    if (wr_state[id] == ANSWERED && wr_resp[id] == OKAY && value[STRAY_BEAT])
+      fail($sformatf("%s: clear answered OKAY but STRAY_BEAT still set", where));
+    if (!core && !regs && wr_state[id] != ANSWERED)
+      fail($sformatf("%s: the clear was dropped without a register reset", where));
+    model_flags[STRAY_BEAT] = value[STRAY_BEAT];
+
+    // no stale clear
+    queue_raw(1'b0, 1'b0, 48'($urandom));
+    wait_sent(where);
+    wait_cycles(20);
+    read_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, OKAY, {where, ", flag raised after the reset"});
+    write_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, 4'hF, OKAY, {where, ", clear after the reset"});
+    read_expect(ERROR_FLAGS, 32'h0, OKAY, {where, ", flag cleared after the reset"});
+    model_flags[STRAY_BEAT] = 1'b0;
   endtask
 
   task automatic test_resets();
@@ -2052,6 +2201,16 @@ module cottontail_tb;
           index = 256 * $urandom_range(7, 0) + $urandom_range(255, 0);
           reset_trial(kinds[kind][0], kinds[kind][1], is_write, offset, index, $urandom_range(1, 0));
         end
+
+    // reset sweeps over ERROR_FLAGS clears
+    id = post_write(ERROR_FLAGS, 32'hF);
+    wait_write(id);
+    model_flags = 4'h0;
+    write_span = wr_b_edge[id] - wr_w_edge[id];
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -2; offset <= write_span + 2; offset++)
+        clear_reset_trial(kinds[kind][0], kinds[kind][1], offset);
+    check_status_model("after the clear sweeps");
 
     // stream after all resets
     set_run(1'b1);
