@@ -9,14 +9,16 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 # The final layout is the ECO's. The ECO reads this configuration's
-# extraction of the routed layout before it, with -D layout=base.
+# extraction of the routed layout before it, with -D layout=base, and
+# names its own flow folder with -D work.
 [vars]
+work   = "build/cottontail"
 layout = "eco"
 
 [files]
-synth = "build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v"
-odb   = "build/cottontail/results/ihp-sg13g2/cottontail/$layout/6_final.odb"
-gds   = "build/cottontail/results/ihp-sg13g2/cottontail/$layout/6_final.gds"
+synth = "$work/results/ihp-sg13g2/cottontail/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/cottontail/$layout/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/cottontail/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

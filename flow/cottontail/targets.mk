@@ -85,8 +85,8 @@ TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-routed
 
 top-eco: top-final
 	rm -rf $(TOP_FINAL)
-	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics -D layout=base \
-	    --out $(TOP_ECO_SIGNOFF)
+	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
+	    -D work=$(TOP_WORK) -D layout=base --out $(TOP_ECO_SIGNOFF)
 	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_RESULTS=$(TOP_FINAL) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
