@@ -104,11 +104,15 @@ signoff-build:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-views
 
+# The figures of a whole run are recorded in runs/signoff.csv, which is
+# committed with the run's record.
+SIGNOFF_RECORD ?= --record
+
 signoff-tile:
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tile
 
 signoff-top:
-	signoff run signoff/cottontail.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cottontail
+	signoff run signoff/cottontail.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/cottontail
 
 signoff: signoff-build
 	failed=""; \
@@ -141,10 +145,12 @@ ci-model:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) model/make_vectors.py --check
 
-# Lock, design, bench and mutants of each level
+# Lock, design, bench and mutants of each level, and the top bench's bad
+# inputs
 ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile-function
 	signoff run signoff/cottontail.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cottontail-function
+	$(MAKE) --no-print-directory bench-cases
 
 # Four-state reset simulation of the RTL, and its bad inputs
 ci-reset:

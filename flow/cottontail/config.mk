@@ -126,9 +126,12 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 # Layer RC fitted to sign-off's extraction of top run 20 (layer_rc.tcl,
 # written by fit_layer_rc.py). With the platform's values the global route
 # read setup 1.7 ns better than sign-off, and with the fitted ones 0.23 ns
-# worse, so timing is repaired at global route without a setup margin.
+# worse. Repair at global route took top run 21 from -0.76 to -0.23 ns,
+# but its 467 setup and 175 hold buffers left 13 overflows in the north
+# strip beside tile 3 (GRT-0232), so it is skipped, and the ECO repairs
+# the routed top on sign-off's own extraction.
 export LAYER_PARASITICS_FILE   = $(TOP_DIR)/layer_rc.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 
 # The trial route of the placed top (top-grt) counts the crossings of the

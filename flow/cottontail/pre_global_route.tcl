@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] tile_antennas.tcl]
 # beside tiles 1 to 3, where the pixel lanes, their buffers and the lane
 # clock trees meet. The top uses a fifth of its tracks, so it routes with
 # less reserve, and with none above Metal3, where 17 overflows on Metal4
-# were left over an SRAM in top run 18 at 0.10. The placement keeps the
-# floorplan's adjustments.
-set_global_routing_layer_adjustment Metal2    0.30
-set_global_routing_layer_adjustment Metal3    0.25
+# were left over an SRAM in top run 18 at 0.10. Top run 21 still left 12
+# overflows in the north strip beside tile 3 at 0.30 and 0.25, and none at
+# 0.20 and 0.10. The placement keeps the floorplan's adjustments.
+set_global_routing_layer_adjustment Metal2    0.20
+set_global_routing_layer_adjustment Metal3    0.10
 set_global_routing_layer_adjustment Metal4    0.0
 set_global_routing_layer_adjustment Metal5    0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
