@@ -74,11 +74,13 @@ foreach {index inst} $srams {
 # rows. Otherwise the tiles are packed 25 um apart about the middle of the
 # weight block, so that the plain channels stay within the plan's width.
 # Either way the tiles sit on the site and row grid, and the tile row ends
-# 30 um below the north edge, which leaves the strip for the pixel
-# registers.
+# 45 um below the north edge, which leaves the strip for the pixel
+# registers, the feeder's pixel copies and the lane pipeline. With 30 um
+# the global route of top run 21 overflowed in that strip beside tile 3,
+# and every repair or antenna diode placed there made it worse.
 set mirrored    $::env(TILE_MIRRORED)
 set channel     25.0
-set north_strip 30.0
+set north_strip 45.0
 set least_rows  [expr {$::env(ROW_MIN_WIDTH) + 2 * $::env(MACRO_HALO_X)}]
 
 set tiles [macros_of tile {^u_tile([0-3])$}]
