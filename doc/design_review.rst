@@ -172,4 +172,4 @@ listed in the table below.
      - If an odd beat with an early ``pixel_last`` released its pair, its SRAM reads could follow the credit's return and meet a weight access.
      - minor
      - An abandoning beat releases no pair (specification 4.2).
-     - bench run ``frames``, which ends a frame with ``pixel_last`` on an odd beat and writes and reads back a word of that beat's pair at each ``aclk`` edge from three edges before the beat to nine after it. Note that a feeder whose abandoning beat releases its pair passes this run as well, because a weight access loads the SRAM address two edges after the credit returns, one edge after the pair's second read would have, so the rule cannot be seen at the pins
+     - bench run ``frames``, which ends a frame with ``pixel_last`` on an odd beat and writes and reads back a word of that beat's pair at each ``aclk`` edge from three edges before the beat to nine after it, and the feeder's assertion that an abandoning beat releases no pair, which fails that run on a feeder that breaks the rule. The assertion is needed because a weight access loads the SRAM address two edges after the credit returns, one edge after the pair's second read would have, so the rule cannot be seen at the pins

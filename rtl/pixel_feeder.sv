@@ -192,6 +192,13 @@ module pixel_feeder (
     always_ff @(posedge clk)
         read_half <= !release_pair;
 
+    // A pair released by an abandoning beat would be read after the frame's
+    // credit returns, where a weight access can meet it. The pins cannot
+    // show this, so it is asserted here.
+    always @(posedge clk)
+        if (rst_n && release_pair)
+            abandon_releases_no_pair: assert (final_beat || !pixel_last);
+
     // -----------------------------------------------------------------------
     // SRAM address and read
     // -----------------------------------------------------------------------

@@ -31,7 +31,7 @@ SIM_SCAN_CASES    = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/scan_
 SIM_RESET_X_CASES = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/reset_x_*.sh)))
 
 .PHONY: sim-scan-tile sim-scan-top sim-reset-x sim-scan-cases sim-reset-x-cases \
-        sim-top-place-netlist
+        sim-top-place-netlist bench-cases sim-bench-baseline
 
 # ===========================================================================
 # Cell models
@@ -168,3 +168,96 @@ sim-case-reset_x_%: $(SIM_RESET_BASELINE)/core_first.log
 	    sh $(SIM_TB_DIR)/scan/caught.sh $(SIM_RESET_BASELINE)/$$order.log \
 	        $(SIM_DIR)/cases/reset_x_$*/run/$$order.log "reset_x_$* $$order" || exit 1; \
 	done
+
+# ===========================================================================
+# Top bench on bad RTL
+# ===========================================================================
+
+SIM_VERILATOR     ?= verilator
+SIM_BENCH_JOBS    ?= 2
+SIM_BENCH_TIMEOUT ?= 60
+SIM_BENCH_DIR     ?= $(SIM_DIR)/bench_cases
+SIM_BENCH_DESIGN   = $(SIM_ROOT)/designs/cottontail.json
+SIM_BENCH_CASES    = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/bench_*.sh)))
+SIM_BENCH_RTL      = $(notdir $(shell $(SIM_PYTHON) -c 'import json, sys; \
+                         print(*json.load(open(sys.argv[1]))["files"])' $(SIM_BENCH_DESIGN)))
+SIM_BENCH_RUNS     = $(shell $(SIM_PYTHON) -c 'import json, sys; \
+                         print(*(a.lstrip("+").replace(" +", ",") for a in \
+                         json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SIM_BENCH_DESIGN))
+
+# Runs that must fail on each case, and cases known to pass them
+SIM_BENCH_FAILS_bench_abandon_release = test=frames
+SIM_BENCH_FAILS_bench_flags_unreset   = test=resets,seed=2
+SIM_BENCH_FAILS_bench_leading_twelve  = test=corners
+SIM_BENCH_MISSES                     ?=
+
+# Verilator takes only the clock gate and its latch primitive from the
+# kit's cell models, because the rest of the file is not needed by the RTL.
+SIM_BENCH_GATE = $(SIM_DIR)/sg13g2_slgcp_1_bench.v
+
+$(SIM_BENCH_GATE): $(SIM_CELLS) $(SIM_UDP)
+	mkdir -p $(@D)
+	awk '/^primitive ihp_latch /,/^endprimitive/' $(SIM_UDP) > $@.tmp
+	awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(SIM_CELLS) >> $@.tmp
+	test "$$(grep -c '^primitive ihp_latch ' $@.tmp)" -eq 1
+	test "$$(grep -c '^module sg13g2_slgcp_1 ' $@.tmp)" -eq 1
+	mv $@.tmp $@
+
+# The bench is built at -O0, because Verilator's default -Os takes about
+# eight minutes on its largest function and every run is short.
+# $(1) work folder, $(2) RTL folder
+define SIM_BENCH_BUILD
+	test -n "$(SIM_BENCH_RTL)" && test -n "$(SIM_BENCH_RUNS)"
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIM_VERILATOR) --binary --timing --timescale 1ns/1ps -j $(SIM_BENCH_JOBS) \
+	    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module cottontail_tb \
+	    -MAKEFLAGS OPT_FAST=-O0 \
+	    --Mdir $(1)/obj -o bench $(SIM_BENCH_GATE) $(SIM_SRAM) \
+	    $(addprefix $(2)/,$(SIM_BENCH_RTL)) $(SIM_TB_DIR)/cottontail_tb.sv \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# $(1) work folder, $(2) runs. A run passes on exit 0 with BENCH PASS and
+# no failure or assertion message.
+define SIM_BENCH_RUN
+	cd $(SIM_ROOT) && for run in $(2); do \
+	    timeout $(SIM_BENCH_TIMEOUT) $(1)/obj/bench $$(echo "+$$run" | sed 's/,/ +/g') \
+	        +period_ns=7.5 > $(1)/$$run.log 2>&1; echo "bench: exit $$?" >> $(1)/$$run.log; \
+	    if grep -qx 'bench: exit 0' $(1)/$$run.log && grep -qx 'BENCH PASS' $(1)/$$run.log && \
+	       ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)/$$run.log; then \
+	        echo "bench: $$run PASS"; \
+	    else \
+	        echo "bench: $$run FAIL"; grep -m 2 -E 'BENCH FAIL|%Error' $(1)/$$run.log; \
+	    fi | tee -a $(1)/verdict.txt; \
+	done
+endef
+
+# Every run must pass on the unchanged RTL, so that a failing case is the
+# case's own doing.
+sim-bench-baseline: $(SIM_BENCH_GATE)
+	$(call SIM_BENCH_BUILD,$(SIM_BENCH_DIR)/baseline,$(SIM_RTL_DIR))
+	$(call SIM_BENCH_RUN,$(SIM_BENCH_DIR)/baseline,$(SIM_BENCH_RUNS))
+	test "$$(grep -c '^bench: .* PASS$$' $(SIM_BENCH_DIR)/baseline/verdict.txt)" -eq $(words $(SIM_BENCH_RUNS))
+
+bench-cases: $(addprefix sim-case-,$(SIM_BENCH_CASES))
+	test -n "$(SIM_BENCH_CASES)"
+
+# A listed miss must pass its runs, so that a catch is noticed and the
+# listing updated.
+sim-case-bench_%: sim-bench-baseline
+	test -n "$(SIM_BENCH_FAILS_bench_$*)"
+	rm -rf $(SIM_BENCH_DIR)/bench_$*
+	sh $(SIM_ROOT)/tests/cases/bench_$*.sh $(SIM_RTL_DIR) $(SIM_BENCH_DIR)/bench_$*/rtl
+	$(call SIM_BENCH_BUILD,$(SIM_BENCH_DIR)/bench_$*/run,$(SIM_BENCH_DIR)/bench_$*/rtl)
+	$(call SIM_BENCH_RUN,$(SIM_BENCH_DIR)/bench_$*/run,$(SIM_BENCH_FAILS_bench_$*))
+	if grep -q '^bench: .* PASS$$' $(SIM_BENCH_DIR)/bench_$*/run/verdict.txt; then \
+	    case " $(SIM_BENCH_MISSES) " in \
+	        *" bench_$* "*) echo "bench_cases: bench_$* listed miss: not caught";; \
+	        *) echo "bench_cases: bench_$* NOT caught by $(SIM_BENCH_FAILS_bench_$*)" >&2; exit 1;; \
+	    esac; \
+	else \
+	    case " $(SIM_BENCH_MISSES) " in \
+	        *" bench_$* "*) echo "bench_cases: bench_$* is caught, take it off the listed misses" >&2; exit 1;; \
+	    esac; \
+	    echo "bench_cases: bench_$* caught by $(SIM_BENCH_FAILS_bench_$*)"; \
+	fi

@@ -3,8 +3,9 @@
 # bench_abandon_release.sh  Feeder whose abandoning odd beat releases its pair
 # ===========================================================================
 # Usage: bench_abandon_release.sh RTL_IN RTL_OUT
-# A listed miss: the bench passes on this copy, because the pair's two SRAM
-# reads are issued before any weight access can reach the SRAM address.
+# Run frames must fail on this copy through the feeder's assertion. At the
+# pins nothing shows, because the pair's two SRAM reads are issued before
+# any weight access can reach the SRAM address.
 
 set -eu
 mkdir -p "$2"
