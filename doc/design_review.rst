@@ -173,3 +173,104 @@ listed in the table below.
      - minor
      - An abandoning beat releases no pair (specification 4.2).
      - bench run ``frames``, which ends a frame with ``pixel_last`` on an odd beat and writes and reads back a word of that beat's pair at each ``aclk`` edge from three edges before the beat to nine after it, and the feeder's assertion that an abandoning beat releases no pair, which fails that run on a feeder that breaks the rule. The assertion is needed because a weight access loads the SRAM address two edges after the credit returns, one edge after the pair's second read would have, so the rule cannot be seen at the pins
+
+4 Review of the closure changes
+===============================
+
+Four RTL changes were made while the top and the tile were closed. Each SRAM
+row now builds its write word and selects its readback word beside its pins,
+the feeder's even clock gate is enabled from a register and loads the beat
+from a copy, the read data and read response code are reset, and the FP17
+adder aligns both operands before their order is known. The changes were
+reviewed against the specification and the interface description by a
+reviewer who had no part in them. The weight access was worked edge by edge
+against the ``aclk`` edges that launch and sample its signals, and the even
+beat through every order of beats, source stalls, frame starts and abandons,
+``run`` changes and core resets.
+
+The bench passed all eight runs on the changed RTL (sign-off bench group, 12
+of 12 items, ``FIGURE frame_latency 17``). The adder was compared with the
+reference model's addition over all 2^34 input pairs in a Verilator
+simulation and matched every pair. A SAT miter of the new adder against the
+previous one, with the stage register made transparent, found no
+difference. Both checks were seen to fail on an adder that never rounds a tie up.
+They were made for this review and are not part of the project. No timing
+analysis was run.
+
+Each change was also checked with hand-made mutants of the RTL, built with the
+bench's compile options and run through its eight runs. The table below
+gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - bench runs that fail
+   * - feeder takes the even beat from the copy only
+     - ``stalls``
+   * - feeder takes the even beat from the even register only
+     - every run except ``axi``
+   * - copy gate enabled by ``pixel_ready`` and ``run`` only
+     - ``resets``, ``run``, ``weights``
+   * - read word always taken from the even row
+     - ``axi``, ``frames``, ``resets``, ``weights``
+   * - one more state before the read acknowledge
+     - none, and none can, because the acknowledge moves from ``clk`` edge 6 to edge 7 and is still seen at ``aclk`` edge 8
+   * - one more state before the write acknowledge
+     - none
+   * - read data and read error bit without reset
+     - not run through the bench. The four-state reset simulation (``tb/reset_x``) fails it, with ``s_axi_rresp`` and ``s_axi_rdata`` unknown after the reset
+
+The findings are listed in the table below, those that call for an RTL
+change first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The weight store reads ``access_sram``, ``access_upper``, ``access_wdata`` and ``access_wstrb`` at ``clk`` edge 2 of the access sequence, ``access_write`` at edge 3 and ``access_sram[0]`` at edge 6. The constraints time each path to edge 1, one ``clk`` period after the launching ``aclk`` edge, and time the returns (``access_ack``, ``access_error``, ``access_rdata``), which leave at edge 3 or 6, to the next ``clk`` edge. None is a half-cycle or multicycle path. The later samples are right only because the register port loads these signals at a launch and launches only while ``access_request`` and ``access_ack`` are both 0, which neither the specification nor an assertion states. When ``aresetn`` drops the request in mid-access, the earliest new launch is at ``clk`` edge 8 even after a one-edge reset, two edges after the last sample. This was worked from the register port's logic and was not simulated. Before this change the last sample was at edge 5.
+     - minor
+     - Register the row choice (``access_sram[0]``) in the weight store at edge 2, beside each row's own word and upper select, so that no access signal is read after edge 3. State in specification 7 that the access signals are held from the request until the acknowledge has fallen, and assert this in the bench.
+     - none. Bench run ``resets`` applies each reset at every ``clk`` edge of a weight access and checks the word, which would show a broken window only if a new access met it
+   * - R4-2
+     - No bench run checks the response times of interface 3.7. A weight store that acknowledges a write one ``clk`` edge later, and so answers it in 4 ``aclk`` cycles instead of 3, passes all eight runs.
+     - minor
+     - The bench compares the handshake and response edges that it already records with the table, for a weight read and a weight write that are done, a refused weight access and a register access.
+     - none yet. A separate testbench of this review measured 5, 3, 2 and 1 ``aclk`` cycles for a weight read and a weight write that are done, a refused weight access and a register access, as the table gives
+   * - R4-3
+     - ``even_loaded``, like ``read_half`` before it, is a free-running control register without reset, although specification 8.2 says that every functional register takes its domain's synchronized reset. It enables the even gate and selects the even beat at release. It is 0 from the second edge of a core reset, because ``pixel_ready`` resets to 0 and no beat is then accepted, and ``read_valid`` is held at 0 while the reset lasts.
+     - note
+     - Name the feeder's control registers without reset as an exception in specification 8.2, or give them the core reset.
+     - none for the rule. The four-state reset simulation (``tb/reset_x``) passes, with every clock gate enable known after both resets
+   * - R4-4
+     - The even beat was worked through for an odd beat at the next edge (taken from the copy), an odd beat after source gaps with noise on ``pixel_data`` (taken from the even register), ``pixel_first`` on an odd beat, an abandoning odd beat, beat 0 with ``pixel_last``, ``run`` cleared or set inside a frame, back-to-back frames and a core reset between the two beats. No fault was found. The copy is loaded at every edge at which ``pixel_ready`` and ``run`` are 1, with or without a beat. Note that only bench run ``stalls`` has source gaps, so it alone takes an even beat from the even register.
+     - note
+     - none needed
+     - bench runs ``stalls``, ``run``, ``resets`` and ``weights``, as the mutants above show
+   * - R4-5
+     - The read data and read error bit are reset with the other ``aclk`` registers, and their gate is opened while the reset lasts, so ``s_axi_rdata`` and ``s_axi_rresp`` are 0 from the first edge of a register reset. No fault was found.
+     - note
+     - none needed
+     - the four-state reset simulation (``tb/reset_x``), which observes ``s_axi_rresp`` and ``s_axi_rdata`` after each reset
+   * - R4-6
+     - The rebalanced adder follows specification 2 for every input pair, including the zero encodings, saturation, x + (-x) and ties. Flushing after rounding equals flushing before, because a result below 2^-30 is exact for any two FP17 operands. A sum of operands whose exponents differ by 0 or 1 is exact, and with a difference of 2 or more the larger exponent is at least 3 and the result is at least half the larger operand. The adder keeps its one stage register, so the accumulator's two-cycle loop and the first-beat latency of 17 edges are unchanged.
+     - note
+     - Keep the exhaustive comparison with the model as a model test (about 11 minutes on two threads), because the datapath vectors sample the input space.
+     - bench run ``workload`` (``FIGURE frame_latency 17``) and the datapath vectors. The exhaustive comparison and the miter are not project tests
+   * - R4-7
+     - The changes add single-cycle paths across the weight block, from the access signals to the even row in the tree strip, from the even row's read word to ``access_rdata`` and from ``access_sram[0]`` to its multiplexer. The adder's stage slacks of the change are placement estimates.
+     - note
+     - Time these paths in the top's routed run on this RTL, and the adder in the tile's sign-off run.
+     - none yet. No timing was run in this review
+   * - R4-8
+     - The response table of interface 3.7 leaves out a weight access refused because ``STATUS.CORE_RESET`` is 1, which is answered in one ``aclk`` cycle like a register access, and an access ended by a core reset, which is answered when the reset is seen.
+     - note
+     - Add both cases to the table.
+     - bench run ``resets`` checks the SLVERR responses, not their times
