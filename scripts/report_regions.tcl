@@ -5,9 +5,9 @@
 # Regions of the floorplan table, in um from the die's south-west corner
 # (block specification, section 11.2). Each spans the whole width.
 set regions {
-    {north strip    1030.00 1060.00}
-    {tile row        669.06 1028.16}
-    {tree strip      404.46  665.28}
+    {north strip    1013.04 1060.00}
+    {tile row        653.94 1013.04}
+    {tree strip      404.46  650.16}
     {weight block    152.00  400.00}
     {south strip       0.00  147.00}
 }

@@ -141,18 +141,6 @@ export WEIGHT_BLOCK = 40 152 2486 400
 # ---------------------------------------------------------------------------
 # Route and finish
 # ---------------------------------------------------------------------------
-# The detailed route of top run 18 fell from 17,405 faults to 322 in six
-# passes, all at the SRAMs' pin edges, and then by 2% a pass at 5 to 10
-# minutes each, so the route stops after six passes and leaves the rest
-# to the DRC report.
-export DETAILED_ROUTE_END_ITERATION = 6
-
-# The global route's antenna repair leaves no violation. The repair after
-# the detailed route found 27, and each of its rounds of diodes and six
-# more passes raised the faults at the SRAMs' pin edges (341 to 790, 1,223
-# and 1,664 in top run 19), so it is skipped and signoff's antenna check
-# judges the rest.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap cells break M1.b beside some cells, so the rows take plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -21,13 +21,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 2.20 -pitch 37.80 -spacing 16.70 -offset 1.89
+add_pdn_stripe -grid core -layer Metal5    -width 2.20 -pitch 37.80 -spacing 16.70 -offset 17.01
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 50.40 -spacing 21.20 -offset 10.00 \
     -extend_to_boundary
 
 # The offset centres each Metal5 strap in a row, clear of both rails. A
 # strap that lies on a rail gets a via stack from Metal1 along its whole
 # length, and that wall closes Metal2 to Metal4 to every vertical wire.
+# It also keeps the straps 16 um or more from the SRAMs' pin edges
+# (y = 152 and 400 um). At an offset of 1.89 um a VDD strap ran 1.47 um
+# beyond the even SRAMs' pin edge, where every net that comes down to
+# those pins from TopMetal1 needs its Via4, and a detailed route of top
+# run 20's trees kept 48 faults there.
 # With the straps clear of the rails, the Metal1 to Metal5 pair makes no
 # vias, but without it pdngen reports every rail between two Metal5 straps
 # as unconnected (PDN-0178).

@@ -18,21 +18,14 @@ set_global_routing_layer_adjustment Metal4    0.0
 set_global_routing_layer_adjustment Metal5    0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 
-
 # TopMetal1 tracks
 # The kit's TopMetal1 pitch of 2.28 um is narrower than its 1.64 um width
-# plus 1.64 um spacing, so neighbouring tracks cannot both be used. The
-# router counted 44% too many tracks over the weight block, and the
-# detailed route of top run 15 met 866 TopMetal1 faults there. The tracks
-# are made again at 3.28 um for routing. Placement keeps the floorplan's
-# tracks, whose routing estimate it reads.
-set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-set tracks [[ord::get_db_block] findTrackGrid $topmetal1]
-if {$tracks eq "NULL"} {
-    error "pre_global_route: the floorplan has no TopMetal1 tracks"
-}
-odb::dbTrackGrid_destroy $tracks
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+# plus 1.64 um spacing, so neighbouring tracks cannot both be used, and
+# the detailed route of top run 15 met 866 TopMetal1 faults over the
+# weight block. The tracks are made again for routing, aligned to the
+# grid's straps. Placement keeps the floorplan's tracks, whose routing
+# estimate it reads.
+source [file join [file dirname [info script]] topmetal1_tracks.tcl]
 
 # Clock nets without their double-spacing rule
 # Over the congested weight block the router takes the rule off one clock

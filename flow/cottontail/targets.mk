@@ -30,7 +30,7 @@ TOP_FLOW        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RUN         = $(TOP_FLOW) run
 
 .PHONY: top-synth top-floorplan top-place top-grt top-cts top-route top-final top-eco top-scan top-views \
-        top-sram-views top-tile-estimate top-test-grid top-test-grt
+        top-sram-views top-tile-estimate top-test-grid top-test-grt top-test-tracks
 
 # ===========================================================================
 # Stages
@@ -153,6 +153,16 @@ top-tile-estimate:
 # ===========================================================================
 # Tests
 # ===========================================================================
+
+# topmetal1_tracks.tcl must make the grid's tracks and stop on each broken copy.
+TRACKS_CASES = clean off_grid no_straps
+
+top-test-tracks:
+	for case in $(TRACKS_CASES); do \
+	    $(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/test_topmetal1_tracks.tcl \
+	        RUN_LOG_NAME_STEM=test_topmetal1_tracks_$$case TRACKS_CASE=$$case \
+	        TRACKS_DB=$(TOP_RESULTS)/2_floorplan.odb || exit 1; \
+	done
 
 # check_grid.tcl must pass the floorplan's grid and stop on each broken copy.
 GRID_CASES = clean topmetal2 notch wall tile_vias
