@@ -238,17 +238,17 @@ change first.
      - The weight store reads ``access_sram``, ``access_upper``, ``access_wdata`` and ``access_wstrb`` at ``clk`` edge 2 of the access sequence, ``access_write`` at edge 3 and ``access_sram[0]`` at edge 6. The constraints time each path to edge 1, one ``clk`` period after the launching ``aclk`` edge, and time the returns (``access_ack``, ``access_error``, ``access_rdata``), which leave at edge 3 or 6, to the next ``clk`` edge. None is a half-cycle or multicycle path. The later samples are right only because the register port loads these signals at a launch and launches only while ``access_request`` and ``access_ack`` are both 0, which neither the specification nor an assertion states. When ``aresetn`` drops the request in mid-access, the earliest new launch is at ``clk`` edge 8 even after a one-edge reset, two edges after the last sample. This was worked from the register port's logic and was not simulated. Before this change the last sample was at edge 5.
      - minor
      - Register the row choice (``access_sram[0]``) in the weight store at edge 2, beside each row's own word and upper select, so that no access signal is read after edge 3. State in specification 7 that the access signals are held from the request until the acknowledge has fallen, and assert this in the bench.
-     - none. Bench run ``resets`` applies each reset at every ``clk`` edge of a weight access and checks the word, which would show a broken window only if a new access met it
+     - bench assertion of the hold rule of specification 7, at every ``clk`` edge of every run and through both resets. It fails on the bad input ``bench_access_unstable.sh`` in run ``axi``. Run ``resets`` drops a weight access by a register reset at every ``clk`` edge, so the margin after a dropped request is now simulated. The row choice is still read at edge 6
    * - R4-2
      - No bench run checks the response times of interface 3.7. A weight store that acknowledges a write one ``clk`` edge later, and so answers it in 4 ``aclk`` cycles instead of 3, passes all eight runs.
      - minor
      - The bench compares the handshake and response edges that it already records with the table, for a weight read and a weight write that are done, a refused weight access and a register access.
-     - none yet. A separate testbench of this review measured 5, 3, 2 and 1 ``aclk`` cycles for a weight read and a weight write that are done, a refused weight access and a register access, as the table gives
+     - bench check of every access that finds the port free against interface 3.7, in every run. Run ``weights`` times all four kinds (73 register accesses, 24 refused, 155 writes and 332 reads). It fails on the bad input ``bench_write_late.sh`` in run ``axi``
    * - R4-3
      - ``even_loaded``, like ``read_half`` before it, is a free-running control register without reset, although specification 8.2 says that every functional register takes its domain's synchronized reset. It enables the even gate and selects the even beat at release. It is 0 from the second edge of a core reset, because ``pixel_ready`` resets to 0 and no beat is then accepted, and ``read_valid`` is held at 0 while the reset lasts.
      - note
      - Name the feeder's control registers without reset as an exception in specification 8.2, or give them the core reset.
-     - none for the rule. The four-state reset simulation (``tb/reset_x``) passes, with every clock gate enable known after both resets
+     - specification 8.2 names both registers as exceptions. The four-state reset simulation (``tb/reset_x``) passes, with every clock gate enable known after both resets
    * - R4-4
      - The even beat was worked through for an odd beat at the next edge (taken from the copy), an odd beat after source gaps with noise on ``pixel_data`` (taken from the even register), ``pixel_first`` on an odd beat, an abandoning odd beat, beat 0 with ``pixel_last``, ``run`` cleared or set inside a frame, back-to-back frames and a core reset between the two beats. No fault was found. The copy is loaded at every edge at which ``pixel_ready`` and ``run`` are 1, with or without a beat. Note that only bench run ``stalls`` has source gaps, so it alone takes an even beat from the even register.
      - note
@@ -273,4 +273,4 @@ change first.
      - The response table of interface 3.7 leaves out a weight access refused because ``STATUS.CORE_RESET`` is 1, which is answered in one ``aclk`` cycle like a register access, and an access ended by a core reset, which is answered when the reset is seen.
      - note
      - Add both cases to the table.
-     - bench run ``resets`` checks the SLVERR responses, not their times
+     - bench run ``resets`` checks the SLVERR responses and, through the check of R4-2, their times (16 accesses refused with ``STATUS.CORE_RESET`` at 1, 14 ended by a core reset)

@@ -210,7 +210,8 @@ With the port free, the response valid bit rises after the times in the
 table below. They are counted from the ``aclk`` edge that completes the
 request (the read address handshake, or the later of the write address and
 write data handshakes) to the edge after which ``s_axi_rvalid`` or
-``s_axi_bvalid`` is 1.
+``s_axi_bvalid`` is 1. An access ended by a core reset is counted from the
+edge at which ``STATUS.CORE_RESET`` rises instead.
 
 ============================================================ ====== =======
 access                                                       clk    aclk
@@ -219,6 +220,8 @@ access                                                       clk    aclk
 weight read, done                                            10     5
 weight write, done                                           6      3
 weight access refused while ``run`` is 1 or a frame is held  4      2
+weight access taken while ``STATUS.CORE_RESET`` is 1         2      1
+weight access ended by a core reset                          2      1
 any other register access                                    2      1
 ============================================================ ====== =======
 

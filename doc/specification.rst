@@ -333,6 +333,15 @@ Any other weight access is answered SLVERR and leaves the memory unchanged,
 because at full rate every SRAM cycle of a frame is a read. The register
 port does one access at a time, in the order of 3.8 of the interface.
 
+The weight store samples the access signals (``access_write``,
+``access_sram``, ``access_word``, ``access_upper``, ``access_wdata`` and
+``access_wstrb``) as late as edge 6, so the register port must not change
+them while ``access_request`` or ``access_ack`` is 1, or while the weight
+store is between edges 1 and 6 of an access. The rule holds through both
+resets. The signals have no reset, and a request dropped by a register
+reset is not followed by a new one before the weight store has left the
+sequence.
+
 8 Clocks, resets and modes
 ==========================
 
@@ -356,6 +365,13 @@ synchronous reset. No register is cleared asynchronously, so every register
 of a domain enters and leaves reset on the same clock edge, and no register
 can capture a half-cleared word. The synchronizer is bypassed while
 ``test_mode`` is 1.
+
+Two control registers of the pixel feeder, ``even_loaded`` and
+``read_half``, have no reset. Each is loaded at every edge from the beat
+accepted at that edge. ``pixel_ready`` is 0 from the first edge of a core
+reset, so no beat is accepted, and from the second edge ``even_loaded`` is 0
+and ``read_half`` is 1. ``read_half`` is used only while ``read_valid`` is
+1, which is held at 0 while the reset lasts.
 
 The handshake outputs ``pixel_ready``, ``coef_valid``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
@@ -439,25 +455,26 @@ even gate, which sees the clock early (section 12), too late.
 The lane count L is the number of multipliers in a tile. The plan's rule
 keeps L = 8 unless the tile at L = 8 lies much further from its planned
 13,000 cells than a tile at L = 4 would. The table below gives the counts
-of the synthesis of each level (tile runs, run 2, and top runs, run 12).
+of the synthesis of each level (tile runs, run 5, and top runs, run 22).
 The third column leaves out buffers, and for the tile its six tie cells
-as well.
+as well. The top's counts leave out its eight SRAMs and four tiles.
 
 =================== ============ ============= ===========================
 level               cells        without       note
                                  buffers
 =================== ============ ============= ===========================
-tile, L = 8         8,882        8,577         416 flops
+tile, L = 8         8,490        8,232         416 flops
 tile, L = 4         about 4,600  --            estimate from the unit areas
-top, without tiles  17,141       16,456        2,524 flops
+top, without tiles  18,589       17,940        2,682 flops
 =================== ============ ============= ===========================
 
 The estimate for L = 4 keeps four of the eight multipliers (6,100 um2
 each), two of the four adders (7,800 um2 each), both normalizers and
 half of the remaining registers, about 52,000 um2 at the tile's mean of
-11.2 um2 a cell. At L = 8 the tile is 4,100 cells short of 13,000, and at
-L = 4 it would be about 8,400 short, so L = 8 is kept. Note that the L = 4
-figure is an estimate and was not synthesized.
+11.2 um2 a cell, all as synthesized in tile run 2. At L = 8 the tile is
+about 4,500 cells short of 13,000, and at L = 4 it would be about 8,400
+short, so L = 8 is kept. Note that the L = 4 figure is an estimate and
+was not synthesized.
 
 11 Floorplan
 ============
@@ -465,15 +482,15 @@ figure is an estimate and was not synthesized.
 11.1 Tile
 ---------
 
-The tile is sized at 58% utilization of its synthesized cells with scan
-flops (100,084 um2), which gives a core of 172,600 um2. Its height is set
-to 93 rows of 3.78 um, so that the tree strip below the tile row gets about
-260 um, and its width follows from the area. The outline is 500.64 x
-359.10 um, inside the 596.48 um width of the SRAM column that it stands
-over. All pins lie at the tile's south-west corner: the weight, sum, clock,
-reset and scan pins on the south edge and the pixel pins on the north
-edge. The tile routes on Metal1 to Metal5 and has its supply pins on
-Metal5.
+The tile is sized at 58% utilization of its cells as placed, with scan
+flops (101,741 um2 in tile run 5), which gives a core of 499.20 x
+351.54 um. Its height is set to 93 rows of 3.78 um, and its width
+follows from the area. The outline is 508.80 x 359.10 um, inside the
+596.48 um width of the SRAM column that it stands over. The tree strip
+below the tile row is then 245.70 um high (top run 22). All pins lie at
+the tile's south-west corner: the weight, sum, clock, reset and scan pins
+on the south edge and the pixel pins on the north edge. The tile routes
+on Metal1 to Metal5 and has its supply pins on Metal5.
 
 11.2 Top
 --------
@@ -488,16 +505,18 @@ notch has a hard placement blockage, no rows and a routing blockage on
 every layer. The outline is fixed once the RTL is frozen.
 
 The regions follow the data flow from north to south, as the table below
-gives. Coordinates are in um from the south-west corner.
+gives. Coordinates are in um from the south-west corner, as placed in top
+run 22. The tile row ends 45 um or more below the north edge, because a
+30 um north strip overflowed at global route in top run 21.
 
 ================ ===================== ======================================
 region           place                 contents
 ================ ===================== ======================================
-north strip      y 1,030 to 1,060      pixel pins near the centre, input and
+north strip      y 1,013.04 to 1,060   pixel pins near the centre, input and
                                        release registers, lane pipeline
-tile row         y 669.06 to 1,028.16  tiles 0 to 3 at x 224.16 + 525.60 t,
+tile row         y 653.94 to 1,013.04  tiles 0 to 3 at x 207.84 + 533.76 t,
                                        24.96 um apart, 0 and 1 mirrored (MY)
-tree strip       y 404.46 to 665.28    even capture, write and readback
+tree strip       y 404.46 to 650.16    even capture, write and readback
                                        registers, tree, wire stages,
                                        accumulators, output buffer
 weight block     y 152 to 400          even SRAMs (MX, pins up) back to
@@ -511,15 +530,16 @@ south pins       south edge, west of   coef_*, s_axi_*, clocks, resets,
 
 The tiles are packed about the middle of the weight block rather than
 over their SRAM columns, because centred over the 616.48 um column pitch
-they would leave plain channels of 115.84 um, and the channels between
+they would leave plain channels of 107.68 um, and the channels between
 tiles may be at most 25 um.
 
 Over an SRAM row only TopMetal1 is free, because the SRAMs obstruct Metal1
-to Metal4 and Metal5 carries their supply stripes. The grid leaves 694
-TopMetal1 tracks of the kit's 2.28 um pitch across the weight block (top
-runs, section 4). That pitch is narrower than the layer's 1.64 um width
-plus 1.64 um spacing, so only tracks 3.28 um apart can all be used, which
-leaves about 480. The nets that must cross are the 192 odd weights, the
+to Metal4 and Metal5 carries their supply stripes. A TopMetal1 track must
+lie 4.46 um or more from the centre of a 4 um strap, so the tracks are
+made at 5.04 um, a fifth of the 25.2 um strap spacing, with one under each
+strap (Cottontail-CMP top-level floorplan, section 7). That leaves 8
+usable tracks in each 50.4 um strap pitch, about 390 across the 2,446 um
+of the weight block. The nets that must cross are the 192 odd weights, the
 SRAM address and controls, the 32-bit write word with its strobes and
 select, the 32-bit read word, and the coefficient beat with its handshake,
 about 350 in all.

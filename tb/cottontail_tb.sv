@@ -572,6 +572,7 @@ module cottontail_tb;
   int          wr_aw_edge  [MAX_IDS];
   int          wr_w_edge   [MAX_IDS];
   int          wr_b_edge   [MAX_IDS];
+  int          wr_v_edge   [MAX_IDS];
   int          wr_next            = 0;
   int          aw_ptr             = 0;
   int          w_ptr              = 0;
@@ -585,6 +586,7 @@ module cottontail_tb;
   logic [31:0] rd_data     [MAX_IDS];
   int          rd_ar_edge  [MAX_IDS];
   int          rd_r_edge   [MAX_IDS];
+  int          rd_v_edge   [MAX_IDS];
   int          rd_next            = 0;
   int          ar_ptr             = 0;
   int          r_ptr              = 0;
@@ -600,6 +602,8 @@ module cottontail_tb;
   logic [1:0]  r_resp_seen        = 2'b00;
   logic [31:0] r_data_seen        = '0;
   int          aclk_parity        = -1;
+  int          axi_release_edges [$];
+  bit          core_reset_edges [int];    // aclk edges that see STATUS.CORE_RESET at 1
 
   function automatic void axi_drop();
     for (int id = b_ptr; id < wr_next; id++)
@@ -644,6 +648,8 @@ module cottontail_tb;
     edge_next = cycle + 1;
     if (aclk_parity < 0)
       aclk_parity = edge_next % 2;
+    if (dut.u_registers.core_reset)
+      core_reset_edges[edge_next] = 1'b1;
 
     if (junk) begin
       s_axi_awvalid = 1'($urandom);
@@ -677,6 +683,8 @@ module cottontail_tb;
       s_axi_rready = 1'b1;
       return;
     end
+    if (axi_in_reset)
+      axi_release_edges.push_back(edge_next);
     axi_in_reset = 1'b0;
     if (!armed)
       return;
@@ -706,6 +714,12 @@ module cottontail_tb;
       fail("s_axi_wready is 1 while write data is held");
     if (s_axi_arready && ar_ptr - r_ptr >= 2)
       fail("s_axi_arready is 1 while a read address is held");
+
+    // response valid edges
+    if (s_axi_bvalid && !b_waiting && b_ptr < aw_ptr && b_ptr < w_ptr)
+      wr_v_edge[b_ptr] = edge_next - 2;
+    if (s_axi_rvalid && !r_waiting && r_ptr < ar_ptr)
+      rd_v_edge[r_ptr] = edge_next - 2;
 
     // requests
     drive_requests(edge_next, 1'b1);
@@ -784,6 +798,7 @@ module cottontail_tb;
     wr_aw_edge[id]  = -1;
     wr_w_edge[id]   = -1;
     wr_b_edge[id]   = -1;
+    wr_v_edge[id]   = -1;
     wr_next++;
     return id;
   endfunction
@@ -802,6 +817,7 @@ module cottontail_tb;
     rd_data[id]     = '0;
     rd_ar_edge[id]  = -1;
     rd_r_edge[id]   = -1;
+    rd_v_edge[id]   = -1;
     rd_next++;
     return id;
   endfunction
@@ -2221,6 +2237,154 @@ module cottontail_tb;
   endtask
 
   // =========================================================================
+  // Weight access hold
+  // =========================================================================
+
+  // The weight store samples the access signals up to clk edge 6 of an
+  // access, so the register port may change them only while access_request,
+  // access_ack and the store's sequence are all idle. No reset is exempt,
+  // because a register reset can drop the request while the store still
+  // samples.
+  logic [48:0] access_last;
+  bit          access_busy   = 1'b0;
+  bit          access_known  = 1'b0;
+
+  always @(negedge clk) begin
+    logic [48:0] access_now;
+    string       store_state;
+    access_now = {dut.u_registers.access_write, dut.u_registers.access_sram, dut.u_registers.access_word,
+                  dut.u_registers.access_upper, dut.u_registers.access_wdata, dut.u_registers.access_wstrb};
+    if (access_known && access_busy && access_now != access_last)
+      fail($sformatf("access_hold: access signals changed during a weight access (write %b sram %0d word %0d upper %b to write %b sram %0d word %0d upper %b, wdata %h to %h, wstrb %h to %h)",
+                     access_last[48], access_last[47:45], access_last[44:37], access_last[36],
+                     access_now[48], access_now[47:45], access_now[44:37], access_now[36],
+                     access_last[35:4], access_now[35:4], access_last[3:0], access_now[3:0]));
+    store_state  = dut.u_weights.state.name();
+    access_last  = access_now;
+    access_busy  = dut.u_registers.access_request || dut.u_weights.access_ack ||
+                   (store_state != "IDLE" && store_state != "RELEASE");
+    access_known = 1'b1;
+  end
+
+  // =========================================================================
+  // Response times
+  // =========================================================================
+
+  // clk edges from the request handshake to the edge after which the valid
+  // bit is 1, with the port free
+  localparam int REGISTER_TIME     = 2;
+  localparam int REFUSED_TIME      = 4;
+  localparam int WEIGHT_WRITE_TIME = 6;
+  localparam int WEIGHT_READ_TIME  = 10;
+  localparam int SETTLE_EDGES      = 16;
+
+  localparam int TIMED_REGISTER    = 0;
+  localparam int TIMED_REFUSED     = 1;
+  localparam int TIMED_WRITE       = 2;
+  localparam int TIMED_READ        = 3;
+  localparam int TIMED_CORE_RESET  = 4;
+  localparam int TIMED_ENDED       = 5;
+  localparam int TIMED_SKIPPED     = 6;
+
+  int          timed [7] = '{0, 0, 0, 0, 0, 0, 0};
+
+  // The port takes a free request at the next aclk edge. Requests just after
+  // a register reset are left out, because the core may still be finishing
+  // the access that the reset dropped.
+  function automatic void time_response(bit is_write, logic [14:0] addr, logic [1:0] resp, int request,
+                                        int valid, bit busy);
+    int          launch;
+    int          expected;
+    int          kind;
+    string       what;
+    foreach (axi_release_edges[k])
+      if (request >= axi_release_edges[k] && request < axi_release_edges[k] + SETTLE_EDGES)
+        busy = 1'b1;
+    if (busy) begin
+      timed[TIMED_SKIPPED]++;
+      return;
+    end
+    launch = request + 2;
+    if (!addr[14]) begin
+      kind     = TIMED_REGISTER;
+      expected = REGISTER_TIME;
+    end else if (core_reset_edges.exists(launch)) begin
+      kind     = TIMED_CORE_RESET;
+      expected = REGISTER_TIME;
+      if (resp != SLVERR)
+        fail($sformatf("weight %s of 0x%04h taken with STATUS.CORE_RESET at 1 answered %b",
+                       is_write ? "write" : "read", addr, resp));
+    end else if (resp == OKAY) begin
+      kind     = is_write ? TIMED_WRITE : TIMED_READ;
+      expected = is_write ? WEIGHT_WRITE_TIME : WEIGHT_READ_TIME;
+    end else begin
+      kind     = TIMED_REFUSED;
+      expected = REFUSED_TIME;
+      for (int edge_number = launch + 2; edge_number <= valid; edge_number += 2)
+        if (core_reset_edges.exists(edge_number)) begin
+          kind     = TIMED_ENDED;
+          expected = edge_number - request;
+          break;
+        end
+    end
+    timed[kind]++;
+    what = is_write ? "write" : "read";
+    if (valid < 0)
+      fail($sformatf("bench: no response edge recorded for the %s of 0x%04h", what, addr));
+    else if (valid - request != expected)
+      fail($sformatf("%s of 0x%04h (%b) answered %0d clk edges after its request at edge %0d, %0d expected",
+                     what, addr, resp, valid - request, request, expected));
+  endfunction
+
+  function automatic void check_response_times();
+    int          other;
+    int          request;
+    int          other_request;
+    bit          busy;
+
+    // writes
+    other = 0;
+    for (int id = 0; id < wr_next; id++) begin
+      if (wr_state[id] != ANSWERED) continue;
+      request = (wr_aw_edge[id] > wr_w_edge[id]) ? wr_aw_edge[id] : wr_w_edge[id];
+      while (other < rd_next && (rd_state[other] != ANSWERED || rd_r_edge[other] <= request))
+        other++;
+      busy = (id > 0 && wr_state[id - 1] == ANSWERED && wr_b_edge[id - 1] > request) ||
+             (other < rd_next && rd_ar_edge[other] <= request);
+      time_response(1'b1, wr_addr[id], wr_resp[id], request, wr_v_edge[id], busy);
+    end
+
+    // reads
+    other = 0;
+    for (int id = 0; id < rd_next; id++) begin
+      if (rd_state[id] != ANSWERED) continue;
+      request = rd_ar_edge[id];
+      while (other < wr_next && (wr_state[other] != ANSWERED || wr_b_edge[other] <= request))
+        other++;
+      busy = id > 0 && rd_state[id - 1] == ANSWERED && rd_r_edge[id - 1] > request;
+      if (other < wr_next) begin
+        other_request = (wr_aw_edge[other] > wr_w_edge[other]) ? wr_aw_edge[other] : wr_w_edge[other];
+        busy |= other_request <= request;
+      end
+      time_response(1'b0, rd_addr[id], rd_resp[id], request, rd_v_edge[id], busy);
+    end
+
+    note($sformatf("response times checked: %0d register, %0d refused, %0d weight write, %0d weight read, %0d refused in a core reset, %0d ended by a core reset, %0d left out (port busy or register reset)",
+                   timed[TIMED_REGISTER], timed[TIMED_REFUSED], timed[TIMED_WRITE], timed[TIMED_READ],
+                   timed[TIMED_CORE_RESET], timed[TIMED_ENDED], timed[TIMED_SKIPPED]));
+
+    // accesses that each run must time
+    if (timed[TIMED_REGISTER] == 0)
+      fail("no register access was timed");
+    if ((test_name == "weights" || test_name == "axi") && (timed[TIMED_WRITE] == 0 || timed[TIMED_READ] == 0))
+      fail("no weight write or no weight read was timed");
+    if (test_name == "weights" && timed[TIMED_REFUSED] == 0)
+      fail("no refused weight access was timed");
+    if (test_name == "resets" && timed[TIMED_CORE_RESET] == 0)
+      fail("no weight access refused in a core reset was timed");
+  endfunction
+
+  // =========================================================================
   // Main
   // =========================================================================
 
@@ -2249,6 +2413,7 @@ module cottontail_tb;
 
     // nothing left over
     wait_cycles(40);
+    check_response_times();
     if (expected_group.size() != 0)
       fail($sformatf("%0d finished frames never gave their coefficients", expected_group.size()));
     if (b_ptr != wr_next || r_ptr != rd_next)

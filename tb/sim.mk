@@ -187,8 +187,10 @@ SIM_BENCH_RUNS     = $(shell $(SIM_PYTHON) -c 'import json, sys; \
 
 # Runs that must fail on each case, and cases known to pass them
 SIM_BENCH_FAILS_bench_abandon_release = test=frames
+SIM_BENCH_FAILS_bench_access_unstable = test=axi
 SIM_BENCH_FAILS_bench_flags_unreset   = test=resets,seed=2
 SIM_BENCH_FAILS_bench_leading_twelve  = test=corners
+SIM_BENCH_FAILS_bench_write_late      = test=axi
 SIM_BENCH_MISSES                     ?=
 
 # Verilator takes only the clock gate and its latch primitive from the
