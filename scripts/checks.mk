@@ -23,7 +23,8 @@ CHECK_LOGGED = > $(CHECK_WORK)/$(1).log 2>&1; status=$$?; cat $(CHECK_WORK)/$(1)
 
 .PHONY: check-layout-tile check-layout-top check-gds-tile check-gds-top \
         check-regions-tile check-regions-top check-ir-split \
-        check-clock-tree-tile check-clock-tree-top test-layout-checks
+        check-clock-tree-tile check-clock-tree-top test-layout-checks \
+        check-handoff check-handoff-reference test-handoff-check
 
 check-layout-tile: check-gds-tile check-regions-tile check-clock-tree-tile
 
@@ -109,6 +110,35 @@ check-clock-tree-top:
 	done
 
 # ===========================================================================
+# Hand-off timing views
+# ===========================================================================
+
+# Each corner's reference is timed in its own session, on the database,
+# SPEF, SDC and tile views that the views were written from.
+CHECK_HANDOFF         ?= $(CHECK_ROOT)/build/handoff
+CHECK_HANDOFF_CORNERS  = slow fast
+CHECK_HANDOFF_SCRIPT   = $(CHECK_ROOT)/scripts/check_handoff.py
+CHECK_HANDOFF_TABLES   = $(foreach corner,$(CHECK_HANDOFF_CORNERS),$(corner)=$(1)/cottontail_$(corner).lib,$(CHECK_WORK)/handoff_$(corner).txt)
+
+CHECK_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(CHECK_FLOW_HOME) NUM_CORES=$(CHECK_THREADS) \
+                    run RUN_SCRIPT=$(CHECK_ROOT)/scripts/handoff_reference.tcl \
+                    DESIGN_CONFIG=$(CHECK_ROOT)/flow/cottontail/config.mk WORK_HOME=$(CHECK_WORK)/flow-top \
+                    TILE_VIEWS=$(CHECK_TOP_VIEWS) SRAM_VIEWS=$(CHECK_SRAM_VIEWS) \
+                    HANDOFF_DB=$(CHECK_TOP_DB) HANDOFF_SPEF=$(CHECK_TOP_SPEF) HANDOFF_SDC=$(CHECK_TOP_SDC)
+
+check-handoff-reference:
+	mkdir -p $(CHECK_WORK)
+	rm -f $(CHECK_WORK)/handoff_*.txt
+	for corner in $(CHECK_HANDOFF_CORNERS); do \
+	    $(CHECK_HANDOFF_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner \
+	        HANDOFF_TABLE=$(CHECK_WORK)/handoff_$$corner.txt || exit 1; \
+	done
+
+check-handoff: check-handoff-reference
+	$(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF)) \
+	    $(call CHECK_LOGGED,handoff)
+
+# ===========================================================================
 # Tests
 # ===========================================================================
 
@@ -117,3 +147,22 @@ CHECK_TEST_TOP_DB ?= $(CHECK_TOP_BASE)/3_place.odb
 
 test-layout-checks:
 	LAYOUT_TOP_DB=$(CHECK_TEST_TOP_DB) $(CHECK_PYTHON) $(CHECK_ROOT)/tests/test_layout_checks.py
+
+# The reset ports fail on a good view as well, so the test looks for the
+# shifted output's own failure at each corner.
+CHECK_HANDOFF_SHIFTED = $(CHECK_WORK)/handoff_shifted
+
+test-handoff-check: check-handoff-reference
+	mkdir -p $(CHECK_HANDOFF_SHIFTED)
+	for corner in $(CHECK_HANDOFF_CORNERS); do \
+	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_shifted.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
+	        > $(CHECK_HANDOFF_SHIFTED)/cottontail_$$corner.lib || exit 1; \
+	done
+	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_SHIFTED)) \
+	    > $(CHECK_WORK)/handoff_shifted.log 2>&1
+	cat $(CHECK_WORK)/handoff_shifted.log
+	for corner in $(CHECK_HANDOFF_CORNERS); do \
+	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_shifted.log \
+	        | grep -q "FAIL clock_out_max coef_valid rise from clk" || exit 1; \
+	done
+	@echo "test-handoff-check: the shifted coef_valid fails at every corner"
