@@ -1,4 +1,15 @@
-.. .. list-table::
+.. ===========================================================================
+.. runs.rst  Table of tile and top-level runs
+.. ===========================================================================
+
+==========================
+Cottontail-CMP run table
+==========================
+
+The runs of the tile and of the top are listed in the table below, each
+with the record that describes it.
+
+.. list-table::
    :header-rows: 1
 
    * - run
@@ -51,6 +62,16 @@
      - 0
      - 119,865 um2
      - tile_02_signoff
+   * - tile 5
+     - c7ff8aa
+     - GDS, sign-off
+     - +0.291
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 120,117 um2
+     - top_06_closure_runs
    * - top 1-5
      - before 433b475
      - global route
@@ -170,4 +191,34 @@
      - 0
      - 341 route faults, 44 DRC hits
      - 440,313 um2
-     - top_03_first_full_pass
+     - top_03_first_full_pass, top_05_rc_correlation
+   * - top 20a-20d
+     - before 0ac6483
+     - route on run 20's trees
+     - --
+     - --
+     - --
+     - 0
+     - 70 to 532 (20a, 20b), 0 (20c, 20d)
+     - --
+     - top_04_sram_pin_edges
+   * - top 21
+     - b52123d
+     - global route stopped
+     - +0.218
+     - 0
+     - +0.057
+     - 12 to 14, GRT-0232 after repair
+     - --
+     - --
+     - top_06_closure_runs
+   * - top 22
+     - 81d695a
+     - route, ECO
+     - -0.255
+     - -0.803
+     - -0.069
+     - 0
+     - 54 route faults
+     - 456,351 um2
+     - top_06_closure_runs

@@ -6,23 +6,30 @@
 #
 #   quantity          rule                                      estimate  placed tile
 #   ----------------  ----------------------------------------  --------  -----------
-#   tile width Wt     tile abstract                               760.32       500.64
+#   tile width Wt     tile abstract                               760.32       508.80
 #   tile height Ht    tile abstract                               485.00       359.10
-#   width by row      4 Wt + 3 x 25 channels + 2 x 30 margins   3,176.28     2,137.56
+#   width by row      4 Wt + 3 x 25 channels + 2 x 30 margins   3,176.28     2,170.20
 #   width by height   3 (Ht + 30 north strip + 545 south stack)  3,180.00     2,802.30
 #   width by weights  (40 + 4 x 596.48 + 3 x 20 + 58) / 0.8      3,179.90     3,179.90
 #   die width W       largest, rounded up to 30 um               3,180        3,180
 #   die height H      W / 3                                      1,060        1,060
 #   notch             W / 5 by H / 2 at the south-east corner   636 x 530    636 x 530
-#   tile row          H - 30 - Ht, down to the row grid            544.32       669.06
-#   tree strip        405 to the tile row less its 3.78 halo       135.00       260.28
+#   north strip       the plan's, then macro_place.tcl's            30.00        45.00
+#   tile row          H - strip - Ht, down to the row grid         544.32       653.94
+#   tree strip        405 to the tile row less its 3.78 halo       135.00       245.16
 #
-# The south stack is the south strip (147), the weight block (248), the
-# least tree strip (135) and three 5 um gaps. The weight block holds four
-# SRAM columns 20 um apart from x = 40, and 58 um is left between the last
-# column and the notch for the tree's wires. With the placed tile the
+# The placed tile is that of tile run 5, and the tile row that of top run
+# 22. The south stack is the south strip (147), the weight block (248),
+# the least tree strip (135) and three 5 um gaps. The weight block holds
+# four SRAM columns 20 um apart from x = 40, and 58 um is left between the
+# last column and the notch for the tree's wires. With the placed tile the
 # weight block sets the outline, and the tree strip takes the height that
 # the lower tile leaves.
+#
+# The height bound below keeps the plan's 30 um north strip, while
+# macro_place.tcl ends the tile row 45 um below the north edge, because
+# top run 21 overflowed a 30 um strip at global route. With the placed
+# tile the 45 um bound is 2,847.30, still under the weight block's.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
