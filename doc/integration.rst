@@ -9,58 +9,300 @@ Cottontail-CMP integration notes
 1 Hand-off
 ==========
 
-Cottontail-CMP is handed to chip integration as the top's GDS, LEF, gate
-netlist and slow- and fast-corner Liberty, the tile's abstracts, the block
-specification, the interface description and the reference model
-(``model/cottontail_model.py``). The views are built by the Makefile from a
-clean checkout. The notes below give what the chip must provide around the
-block.
+Cottontail-CMP is an L-shaped hard block of 3,180 x 1,060 um in IHP SG13G2,
+timed at 7.5 ns. It is handed to chip integration as the views in the table
+below, which the Makefile builds from a clean checkout. The function and the
+ports are given in the Cottontail-CMP block specification and the
+Cottontail-CMP interface.
+
+========================== ===================================================
+view                       contents
+========================== ===================================================
+GDS                        final layout of the top with the tiles and SRAMs
+LEF                        abstract with supply pins and an L-shaped outline
+gate netlist and SPEF      final netlist and its extracted parasitics
+Liberty, slow and fast     timing model of the top at each corner
+SDC                        the block's constraints in func and shift mode
+tile views                 LEF and Liberty of ``tile``
+reference model            ``model/cottontail_model.py`` and its vectors
+========================== ===================================================
+
+Every figure below names the run that made it. Most are from the release
+build, whose top final layout is the ECO's, and the others name their own
+run. Figures from the flow's extraction or from the abstract views are
+estimates and are marked so. The release build did not pass sign-off (its
+worst setup slack is -0.96 ns at the slow corner), so its timing figures
+describe that layout only.
 
 2 Clocks
 ========
 
-``aclk`` must be ``clk`` divided by two, with each rising edge of ``aclk``
-made from a rising edge of ``clk``. The constraints allow ``aclk`` to reach
-its pin 0 to 0.2 ns after ``clk`` reaches its own. The table below gives
-how that window is counted.
+2.1 Requirements
+----------------
 
-=================== ================== ==========================================
-path                check              allowance
-=================== ================== ==========================================
-``aclk`` to ``clk`` setup              0.23 + 0.2 = 0.43 ns uncertainty
-``clk`` to ``aclk`` hold               0.05 + 0.2 = 0.25 ns uncertainty
-other paths         setup, hold        0.23 ns, 0.05 ns
-=================== ================== ==========================================
+``clk`` runs at 7.5 ns. ``aclk`` must be ``clk`` divided by two in the
+chip's clock block, with each rising edge made from a rising edge of
+``clk``. The block allows ``aclk`` to reach its pin 0 to 0.2 ns after
+``clk`` reaches its own, and never earlier. The block's constraints add
+that window to the clock uncertainty of the paths that it can shorten, as
+the table below gives.
 
-In test mode the clock block bypasses its divider, and both clocks run at
-40 ns in phase.
+=================== ========= ==========================================
+path                check     uncertainty
+=================== ========= ==========================================
+``aclk`` to ``clk`` setup     0.23 + 0.2 = 0.43 ns
+``clk`` to ``aclk`` hold      0.05 + 0.2 = 0.25 ns
+every other path    setup     0.23 ns
+every other path    hold      0.05 ns
+=================== ========= ==========================================
 
-3 Resets
-========
+In shift mode the clock block bypasses its divider, so both clocks run at
+40 ns in phase. Both clock pins lie on Metal2 at the middle of the south
+edge, ``aclk`` at x = 1,588.22 um and ``clk`` at x = 1,590.14 um.
 
-Each reset must stay asserted for at least three ``aclk`` periods (six
-``clk`` periods) while both clocks run. Both resets must stay asserted
-while ``test_mode`` falls and for that length after it, because the reset
-synchronizers hold scan data until then.
+2.2 Insertion delay
+-------------------
 
-A core reset (``rst_n``) must also clear the beat count of the serializer
-that takes the coefficient stream, because the stream carries no group
-marker. The first beat after a core reset carries coefficients 0 and 1.
+The table below gives the clock arrivals at the block's registers in the
+final layout of the release build, with the sg13g2_buf_4 driver of the
+constraints at each clock pin and 5% derates. They come from the project's
+clock tree report on the flow's extraction, so they are estimates. The
+port budgets of section 3 count from the mean arrivals, which the sign-off
+run of the release build gives on its own extraction as 2.741 ns (``clk``)
+and 3.007 ns (``aclk``) at the slow corner and 1.186 and 1.246 ns at the
+fast corner.
 
-4 Power
+================================== ========================= =========================
+sinks                              slow, max rise            fast, min rise
+================================== ========================= =========================
+``clk`` registers (2,518)          2.615 to 3.397 ns,        1.058 to 1.521 ns,
+                                   mean 2.808 ns             mean 1.155 ns
+``aclk`` registers (164)           3.063 to 3.136 ns,        1.179 to 1.212 ns,
+                                   mean 3.107 ns             mean 1.201 ns
+``aclk`` mean against ``clk`` mean +0.298 ns                 +0.046 ns
+SRAM clock pins (8)                1.929 to 2.063 ns         0.791 to 0.881 ns
+tile clock pins (4)                1.643 to 1.668 ns         0.673 to 0.695 ns
+================================== ========================= =========================
+
+The ``aclk`` registers see their clock 0.298 ns after the ``clk``
+registers at the slow corner, although the ``aclk`` tree is meant to be
+balanced to them (Cottontail-CMP block specification, section 12). With
+``aclk`` up to 0.2 ns late at its pin as well, the two arrive up to about
+0.5 ns apart.
+
+The Liberty views carry the clock tree paths in the table below (rise,
+release build). They are taken on the flow's extraction with an ideal edge
+at each pin and without derates, so they are estimates and differ from the
+figures above. For ``clk``, the slow
+minimum and both fast figures lie below every register arrival, close to
+the arrivals at the tile and SRAM clock pins, so they are not the
+registers' insertion delay. A chip tool that takes the insertion delay from
+the Liberty views must be given the register arrivals instead.
+
+========= ============= ============= ============= ============= ===========
+pin       slow min      slow max      fast min      fast max      pin cap,
+                                                                  slow
+========= ============= ============= ============= ============= ===========
+``clk``   1.277 ns      2.929 ns      0.611 ns      0.831 ns      0.170 pF
+``aclk``  2.917 ns      2.986 ns      1.241 ns      1.276 ns      0.019 pF
+========= ============= ============= ============= ============= ===========
+
+3 Port budgets
+==============
+
+Each budget is the part of the clock period left outside the block. It
+counts from the mean arrival of the clock at the block's registers, and the
+minimum is 0 ns in both directions. The budgets are the specification's
+limits and are given in the table below.
+
+=============== ======== ================ ================ ==================
+interface       clock    input, max       output, max      ports
+=============== ======== ================ ================ ==================
+``pixel_*``     clk      3.4 of 7.5 ns    3.4 of 7.5 ns    data, valid,
+                                                           first, last, ready
+``coef_*``      clk      2.6 of 7.5 ns    2.6 of 7.5 ns    data, valid, ready
+``s_axi_*``     aclk     6.0 of 15 ns     6.0 of 15 ns     every AXI4-Lite
+                                                           port
+=============== ======== ================ ================ ==================
+
+The test ports are bounded by the block's constraints rather than by a
+limit of the specification. ``scan_en``, ``test_mode`` and ``scan_in`` take
+1.5 ns and ``scan_out`` 4.0 ns, against ``aclk`` for chain 6 and ``clk``
+for the others. ``rst_n`` and ``aresetn`` are asynchronous at the pins.
+
+The budgets hold for the driver and load in the table below, with which
+every port of the block was timed.
+
+============== =============================================================
+ports          assumed outside the block
+============== =============================================================
+every input    driven by sg13g2_buf_4 (output X), the clock pins included
+every output   10 fF of load
+============== =============================================================
+
+4 Resets and test mode
+======================
+
+4.1 Reset length
+----------------
+
+Both resets are active low, asynchronous at the pins, and resynchronized
+inside the block by two flops in their own domain. They can be asserted and
+released in either order. The table below gives their minimum length.
+
+=========== ====================================== ======================
+reset       minimum length                         at the functional
+                                                   clocks
+=========== ====================================== ======================
+``rst_n``   3 ``aclk`` periods (6 ``clk`` periods) 45 ns
+            while both clocks run
+``aresetn`` 3 ``aclk`` periods (6 ``clk`` periods) 45 ns
+            while both clocks run
+=========== ====================================== ======================
+
+While its reset pin is low, a port neither accepts nor offers a transfer,
+because each handshake output is the AND of its register and the raw reset
+of its domain.
+
+4.2 Scan entry and exit
+-----------------------
+
+The block's shift mode has ``scan_en`` and ``test_mode`` at 1 and both
+clocks at 40 ns in phase. The specification requires only the exit order.
+Both resets must stay asserted while ``test_mode`` falls and for their
+minimum length after it, because the reset synchronizers hold scan data
+until then. The table below gives the sequence that the scan shift
+simulation applies to the final netlists.
+
+==== ====================================================================
+step sequence
+==== ====================================================================
+1    ``rst_n`` and ``aresetn`` low, ``test_mode`` and ``scan_en`` high,
+     clocks at 40 ns in phase, all from the first cycle
+2    the chains are shifted
+3    ``scan_en`` falls at a falling edge of ``clk``
+4    ``test_mode`` falls one shift period later
+5    the clock block returns to ``clk`` at 7.5 ns and ``aclk`` at 15 ns
+6    three rising edges of ``aclk`` with both resets still low
+7    ``rst_n`` and ``aresetn`` are released together
+==== ====================================================================
+
+The simulation checks that every handshake output is 0 while the resets are
+held and at their release, and reaches its idle value without X. Entry into
+shift mode from functional operation is not simulated, because the
+simulation starts in shift mode.
+
+5 Scan chains
+=============
+
+Every flop of the block is a scan flop, and no chain mixes the two clocks.
+The chains shift at 40 ns with both clocks in phase. The table below gives
+their lengths in the release build. The top's chains are those of the scan
+trace of its final layout, and the tile's chains were traced in the final
+netlists of the top and the tile by the chain trace of the scan shift
+simulation, which agrees on the top's chains. The scan shift simulation
+itself was last run on top run 20 and tile run 4, whose top chains held 393
+or 394 flops.
+
+========= ======== ========================= =================================
+chain     clock    flops                     contents
+========= ======== ========================= =================================
+0         ``clk``  419                       ``clk`` flops of the top
+1, 2      ``clk``  420 each                  ``clk`` flops of the top
+3         ``clk``  419                       ``clk`` flops of the top
+4, 5      ``clk``  420 each                  ``clk`` flops of the top
+6         ``aclk`` 164                       ``aclk`` flops of the top
+7 + 2i    ``clk``  208                       first chain of tile i (0 to 3)
+8 + 2i    ``clk``  208                       second chain of tile i
+========= ======== ========================= =================================
+
+The chains hold 4,346 flops in all, 2,682 in the top and 416 in each tile.
+The longest chain is 420 flops.
+
+6 Power
 =======
 
-The block's supply pins are its TopMetal1 straps. The chip feeds them from
-its TopMetal2 grid, which the block leaves empty. The block takes 1.5% of
-the 3% static drop allowed on each rail, and the chip's grid above
-TopMetal1 must stay within its own share. The pitch of the TopMetal2
-crossings used as sources in the block's analysis is set when the drop is
-first analysed.
+6.1 Supply pins
+---------------
 
-5 Outline and pins
-==================
+The block's supply pins are its TopMetal1 straps, which run north to south.
+The table below gives them from the LEF of the release build.
 
-The block is an L of 3,180 x 1,060 um with a south-east notch of 636 x
-530 um, left free for the bias DAC and the temperature monitor. The pixel
-pins lie on the north edge near the centre, and the coefficient, register,
-clock, reset and scan pins on the south edge west of the notch.
+====== ========== ======= ======== ============== ===============================
+net    layer      width   pitch    first strap    straps
+====== ========== ======= ======== ============== ===============================
+VDD    TopMetal1  4 um    50.4 um  x = 36.08 um   50 over the full height west of
+                                                  the notch, 13 from y = 531.64
+                                                  um to the north edge above it
+VSS    TopMetal1  4 um    50.4 um  x = 10.88 um   51 west of the notch, 12 above
+                                                  it
+====== ========== ======= ======== ============== ===============================
+
+TopMetal2 holds no shape of the block (checked on the GDS of the release
+build), and the chip's own TopMetal2 grid crosses the straps and feeds them
+through TopVia2. The kit's rule TM2.bR requires 5.0 um between TopMetal2
+lines where one of them is wider than 5.0 um and they run in parallel for
+more than 50 um. TM2.bR is a recommended rule, which the kit's deck checks
+only when its recommended rules are run. TM2.b (2.0 um) always applies.
+Note that the LEF still lists TopMetal2 as an obstruction over the L, so a
+chip router must be told to ignore it there.
+
+6.2 Static drop
+---------------
+
+The specification allows a static drop of 3% of the supply on each rail,
+1.5% in the tile and 1.5% in the top, because the two drops add. The
+analysis puts ideal supplies on every TopMetal1 strap, so the 3% counts
+from the straps, and the specification leaves no share to the chip's grid.
+Any drop in the chip's grid above the straps comes on top of the figures
+in the table below, which the IR split check gave on the sign-off runs of
+the release build at the typical corner (1.20 V).
+
+====== ========== ========== ========== ==========
+rail   tile       top        total      limit
+====== ========== ========== ========== ==========
+VDD    0.069%     0.043%     0.113%     3.0%
+VSS    0.046%     0.048%     0.094%     3.0%
+====== ========== ========== ========== ==========
+
+7 Outline and notch
+===================
+
+The block is an L whose bounding box is 3,180 x 1,060 um. The south-east
+notch, x 2,544 to 3,180 um and y 0 to 530 um, is left free for the bias DAC
+and the temperature monitor. The block places no rows, cells or routing
+there, so the notch is a keep-out of the block on every layer, with the
+exceptions below. The LEF cuts every obstruction around the notch and gives
+the outline as an L-shaped OVERLAP polygon.
+
+Two details of the GDS of the release build must be allowed for. Its
+prBoundary is the whole 3,180 x 1,060 um rectangle, notch included. NWell
+and pSD of the cells in the last column reach up to 0.24 um into the notch
+along x = 2,544 um, so the chip's shapes in the notch must keep the kit's
+well and implant spacing from that edge.
+
+The pixel pins lie on the north edge near the centre. The coefficient,
+register, clock, reset and scan pins lie on the south edge west of the
+notch.
+
+8 Coefficient stream after a core reset
+=======================================
+
+Each frame gives four beats of ``coef_data``, and the stream carries no
+group marker. The serializer that receives the stream must therefore clear
+its beat count at every core reset (``rst_n``), and the first beat after a
+core reset carries coefficients 0 and 1. ``coef_valid`` is 0 while
+``rst_n`` is low. A register reset alone (``aresetn``) leaves the ``clk``
+domain running, so it must not clear the count. The table below gives the
+beats of a frame.
+
+==== ==================== ==================== ============================
+beat coefficient, bits    coefficient, bits    note
+     16 to 0              33 to 17
+==== ==================== ==================== ============================
+0    0                    1                    first beat after a core
+                                               reset
+1    2                    3
+2    4                    5
+3    6                    7                    last beat of the frame
+==== ==================== ==================== ============================

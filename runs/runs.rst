@@ -222,3 +222,23 @@ with the record that describes it.
      - 54 route faults
      - 456,351 um2
      - top_06_closure_runs
+   * - tile 6
+     - 0ac6483, make signoff
+     - GDS, sign-off
+     - +0.291
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 120,117 um2
+     - top_07_release_build
+   * - top 23
+     - 0ac6483, make signoff
+     - GDS, ECO, sign-off
+     - -0.963
+     - -1.511
+     - +0.048
+     - 0
+     - 0
+     - 457,318 um2
+     - top_07_release_build

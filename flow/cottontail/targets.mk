@@ -83,7 +83,11 @@ TOP_FINAL_RUN     = $(TOP_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 # The ECO reads the sign-off command's extraction of the routed top.
 TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-routed
 
-top-eco: top-final
+# The ECO's GDS stands for the stage, so that a later target does not
+# repeat it while the routed top is older.
+top-eco: top-final $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	rm -rf $(TOP_FINAL)
 	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
 	    -D work=$(TOP_WORK) -D layout=base --out $(TOP_ECO_SIGNOFF)
