@@ -117,6 +117,12 @@ setup arcs of ``rst_n`` and ``aresetn`` are 1.2 to 8.8 ns optimistic,
 because the views take credit for the clock latency that the pins'
 max-delay bound refuses, so the check fails.
 
+The routed tile of this build is shown below (flops red, logic blue,
+buffers green).
+
+.. image:: img/tile_06_layout.png
+   :width: 500
+
 5 Not run or not met
 ====================
 
