@@ -238,7 +238,7 @@ change first.
      - The weight store reads ``access_sram``, ``access_upper``, ``access_wdata`` and ``access_wstrb`` at ``clk`` edge 2 of the access sequence, ``access_write`` at edge 3 and ``access_sram[0]`` at edge 6. The constraints time each path to edge 1, one ``clk`` period after the launching ``aclk`` edge, and time the returns (``access_ack``, ``access_error``, ``access_rdata``), which leave at edge 3 or 6, to the next ``clk`` edge. None is a half-cycle or multicycle path. The later samples are right only because the register port loads these signals at a launch and launches only while ``access_request`` and ``access_ack`` are both 0, which neither the specification nor an assertion states. When ``aresetn`` drops the request in mid-access, the earliest new launch is at ``clk`` edge 8 even after a one-edge reset, two edges after the last sample. This was worked from the register port's logic and was not simulated. Before this change the last sample was at edge 5.
      - minor
      - Register the row choice (``access_sram[0]``) in the weight store at edge 2, beside each row's own word and upper select, so that no access signal is read after edge 3. State in specification 7 that the access signals are held from the request until the acknowledge has fallen, and assert this in the bench.
-     - bench assertion of the hold rule of specification 7, at every ``clk`` edge of every run and through both resets. It fails on the bad input ``bench_access_unstable.sh`` in run ``axi``. Run ``resets`` drops a weight access by a register reset at every ``clk`` edge, so the margin after a dropped request is now simulated. The row choice is still read at edge 6
+     - none. The bench may watch only the pins, where a changed access field shows nothing, so the bad input ``bench_access_unstable.sh`` is a listed miss of ``bench-cases``. Run ``resets`` drops a weight access by a register reset at every ``clk`` edge, and the responses and memory stay right. The row choice is still read at edge 6
    * - R4-2
      - No bench run checks the response times of interface 3.7. A weight store that acknowledges a write one ``clk`` edge later, and so answers it in 4 ``aclk`` cycles instead of 3, passes all eight runs.
      - minor
