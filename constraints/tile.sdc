@@ -57,15 +57,26 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Pixel, weight and reset inputs
-# Each comes from a top register up to 1.1 mm away and arrives by 2.5 ns.
-# Clock-to-output (about 0.5 ns at the slow corner) and 1.1 mm of repeated
-# wire at 0.4 ns/mm (0.44 ns) take 0.94 ns of that, which leaves 1.56 ns
-# for the top's buffers and detours. The tile keeps 7.5 - 2.5 - 0.23 =
-# 4.77 ns to its input registers.
-set tile_inputs [get_ports {pixel_valid pixel_even* pixel_odd* weight_even* weight_odd* rst_n}]
+# Pixel and reset inputs
+# Each comes from a top register in the north strip or the tree strip and
+# arrives by 2.5 ns. Clock-to-output (about 0.5 ns at the slow corner) and
+# 1.1 mm of repeated wire at 0.4 ns/mm (0.44 ns) take 0.94 ns of that,
+# which leaves 1.56 ns for the top's buffers and detours. The tile keeps
+# 7.5 - 2.5 - 0.23 = 4.77 ns to its input registers.
+set tile_inputs [get_ports {pixel_valid pixel_even* pixel_odd* rst_n}]
 set_input_delay {*}$outside -max 2.5 $tile_inputs
 set_input_delay {*}$outside -min 0.0 $tile_inputs
+
+# Weight inputs
+# The odd weights come from capture registers south of the weight block,
+# across it with no room for a repeater, and up the channels beside the
+# tiles: they arrived 2.57 to 3.61 ns after the tile's mean clock at the
+# slow corner in the release build (flat timing, budgets), against 2.5 ns.
+# They arrive by 4.0 ns, and the tile keeps 7.5 - 4.0 - 0.23 = 3.27 ns to
+# its input registers, which stand at its pins.
+set weight_inputs [get_ports {weight_even* weight_odd*}]
+set_input_delay {*}$outside -max 4.0 $weight_inputs
+set_input_delay {*}$outside -min 0.0 $weight_inputs
 
 # Sum outputs
 # They leave a register at the tile edge. The top needs 5 ns for the wire
@@ -76,9 +87,15 @@ set_output_delay {*}$outside -max 5.0 $tile_outputs
 set_output_delay {*}$outside -min 0.0 $tile_outputs
 
 # Scan ports
-# The chains run from the top's scan pins and back. They share the data
-# budgets, so that the flow, which times them at 7.5 ns, closes them too.
-set_input_delay  {*}$outside -max 2.5 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
+# The chains run from the top's scan pins in the south strip, about 1.35 mm
+# from tile 0's corner. scan_en shares the pixel budget; scan_in arrived
+# 2.52 to 3.23 ns after the tile's clock in the release build and takes the
+# weights' 4.0 ns, and scan_out leaves 5.6 ns for the wire back, where the
+# top needed tile 0's by 1.93 ns against the 2.27 ns that 5.0 ns leaves.
+# The flow times them at 7.5 ns, so it closes them too.
+set_input_delay  {*}$outside -max 2.5 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay  {*}$outside -max 4.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -606,11 +606,19 @@ release register to SRAM address       one cycle, less the early SRAM clock,
 SRAM read to capture register          1.33 ns left at zero skew after the
                                        0.35 ns capture setup, about 2.05 ns
                                        with the early SRAM clock
-tile inputs                            arrive by 2.5 ns from a top register
+tile pixel and reset inputs            arrive by 2.5 ns from a top register
                                        up to 1.1 mm away, leaving 4.77 ns in
                                        the tile
-tile outputs                           leave a register, with 5.0 ns for the
+tile weight and ``scan_in`` inputs     arrive by 4.0 ns, leaving 3.27 ns to
+                                       the tile's input registers; the odd
+                                       weights cross the weight block with
+                                       no repeater, and arrived 2.57 to
+                                       3.61 ns after the tile's clock in the
+                                       release build (flat timing)
+tile sum outputs                       leave a register, with 5.0 ns for the
                                        top's wire to the tree's input stage
+tile ``scan_out``                      leaves 5.6 ns for the wire to the
+                                       south scan pins
 output register to ``coef_*``          7.5 - 2.6 - 0.23 = 4.67 ns
 ``coef_ready`` to the frame credit     4.67 ns over about 1.1 mm to the
                                        feeder's ``pixel_ready`` register,

@@ -452,21 +452,40 @@ line [string trimright $text]
 set stream [open [need_file [setting FLAT_TILE_TOML]] r]
 set toml [read $stream]
 close $stream
-set budget_in ""
-set budget_out ""
+# Each [[timing.port]] entry gives its names one budget; a port group below
+# takes the budget of the entry that names its patterns, all alike.
+set budgets [dict create]
 foreach block [lrange [split [regsub -all {\[\[timing\.port\]\]} $toml "\x01"] "\x01"] 1 end] {
-    if {[regexp {input_ns\s*=\s*\[\s*[-0-9.]+\s*,\s*([-0-9.]+)\s*\]} $block -> value]} {
-        lappend budget_in $value
+    # The entry ends at the next table
+    set end [string first "\n\[" $block]
+    if {$end >= 0} {
+        set block [string range $block 0 $end]
     }
-    if {[regexp {output_ns\s*=\s*\[\s*[-0-9.]+\s*,\s*([-0-9.]+)\s*\]} $block -> value]} {
-        lappend budget_out $value
+    if {![regexp {name\s*=\s*\[([^\]]*)\]} $block -> names]} {
+        error "a \[\[timing.port\]\] entry of the tile's configuration has no names"
+    }
+    set names [regexp -all -inline {"[^"]*"} $names]
+    foreach {key side} {input_ns in output_ns out} {
+        if {[regexp "$key\\s*=\\s*\\\[\\s*\[-0-9.\]+\\s*,\\s*(\[-0-9.\]+)\\s*\\\]" $block -> value]} {
+            foreach name $names {
+                dict set budgets [string trim $name \"] $side $value
+            }
+        }
     }
 }
-if {[llength [lsort -unique $budget_in]] != 1 || [llength [lsort -unique $budget_out]] != 1} {
-    error "expected one input and one output budget in the tile's configuration, found {$budget_in} and {$budget_out}"
+proc group_budget {patterns side} {
+    set found {}
+    foreach pattern $patterns {
+        if {![dict exists $::budgets $pattern $side]} {
+            error "the tile's configuration gives no $side budget for $pattern"
+        }
+        lappend found [dict get $::budgets $pattern $side]
+    }
+    if {[llength [lsort -unique $found]] != 1} {
+        error "the tile's configuration gives $patterns different budgets: $found"
+    }
+    return [lindex $found 0]
 }
-set budget_in  [lindex $budget_in 0]
-set budget_out [lindex $budget_out 0]
 set tile_uncertainty [setting FLAT_TILE_UNCERTAINTY 0.23]
 
 # ===========================================================================
@@ -623,18 +642,19 @@ set port_groups {
     pixel    in  {pixel_*}
     weight   in  {weight_*}
     rst_n    in  {rst_n}
-    scan_in  in  {scan_in* scan_en}
+    scan_in  in  {scan_in*}
     sum      out {sum_*}
     scan_out out {scan_out*}
 }
 # Every group must carry paths in every mode, except the scan ports in
 # functional mode, where scan_en holds the flops on their data inputs.
+# scan_en itself is held constant in both modes, so it carries none.
 set optional [dict create func {scan_in scan_out} shift {}]
 
 rule "(d) Tile port budgets"
-line "Inputs: latest arrival after the tile's mean clock arrival, against $budget_in ns."
-line [format "Outputs: earliest required time after the tile's mean clock arrival, against %.3f - %s - %s ns." \
-    $period $budget_out $tile_uncertainty]
+line "Inputs: latest arrival after the tile's mean clock arrival, against the group's budget."
+line [format "Outputs: earliest required time after the tile's mean clock arrival, against %.3f - budget - %s ns." \
+    $period $tile_uncertainty]
 line [format "%-8s %-9s %-4s %8s %8s %8s %8s %8s %6s" tile group side time budget margin setup hold paths]
 foreach tile $tiles {
     foreach {group direction patterns} $port_groups {
@@ -667,11 +687,11 @@ foreach tile $tiles {
             }
         }
         if {$direction eq "in"} {
-            set budget $budget_in
+            set budget [group_budget $patterns in]
             set margin [expr {$budget - $time}]
             set detail [format "arrival %.3f, budget %.3f" $time $budget]
         } else {
-            set budget [expr {$period - $budget_out - $tile_uncertainty}]
+            set budget [expr {$period - [group_budget $patterns out] - $tile_uncertainty}]
             set margin [expr {$time - $budget}]
             set detail [format "required %.3f, budget %.3f" $time $budget]
         }

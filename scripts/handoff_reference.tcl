@@ -36,8 +36,8 @@ read_spef $spef_file
 # Constraints as the views read them
 # ===========================================================================
 
-# The driving cells of create_clock ports are dropped, as views.tcl drops
-# them, so the generated clock's port aclk keeps its own. The port delays
+# The driving cells of clock ports are dropped, as views.tcl drops them,
+# generated clocks' ports included. The port delays
 # are left out of the copy too, because unsetting one with a reference pin
 # crashes this OpenSTA in its next search.
 set stream [open $sdc_file]
@@ -47,6 +47,10 @@ close $stream
 set clock_ports {}
 foreach line $lines {
     if {[regexp {^create_clock .*\[get_ports \{?([^\]\}]+)\}?\]} $line -> port]} {
+        lappend clock_ports $port
+    }
+    # A generated clock's own port is the last one named on its line
+    if {[regexp {^create_generated_clock .*\[get_ports \{?([^\]\}]+)\}?\]\s*$} $line -> port]} {
         lappend clock_ports $port
     }
 }

@@ -33,16 +33,26 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Inputs arrive from top registers up to 1.1 mm away by 2.5 ns, and outputs
-# leave 5 ns for the top's wire and half an adder (specification, budgets).
+# Pixels and resets arrive from top registers by 2.5 ns; weights and scan
+# inputs, which come across the weight block or from the south pins, by
+# 4.0 ns. Sums leave 5 ns for the top's wire and half an adder, scan
+# outputs 5.6 ns for the wire to the south pins (specification, budgets).
 
 [[timing.port]]
-name      = ["pixel_*", "weight_*", "rst_n", "scan_en", "scan_in*"]
+name      = ["pixel_*", "rst_n", "scan_en"]
 input_ns  = [0.0, 2.5]
 
 [[timing.port]]
-name      = ["sum_*", "scan_out*"]
+name      = ["weight_*", "scan_in*"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["sum_*"]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 5.6]
 
 [[timing.port]]
 name      = ["*"]

@@ -63,8 +63,45 @@ foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router keeps the routes that the resizer's rebuffering reads.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Clock leaves and drivers of long nets, judged on sign-off's extraction
+# (eco_fixes.tcl): port registers far from their clock's mean arrival move
+# to a leaf nearer it, a leaf's loads in a second strip get a buffer of
+# their own, and pins over their limits, or logic-cell pins over the
+# tighter ones given here, are mended at their net's driver.
+source [file join [file dirname [info script]] eco_fixes.tcl]
+eco_strip_bounds
+eco_port_skew $::env(ECO_PORT_SKEW) 400
+eco_split_clock_leaves sg13g2_buf_16
+eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8
+
+# The edited nets are routed before the resizer reads their routes, which
+# it can't find otherwise (GRT-0703).
+global_route -end_incremental
+global_route -start_incremental
+
+# The extraction of a changed net no longer holds: its driver pin would
+# keep the old net's load. Changed nets are estimated from placement. The
+# parasitics source is left unset, as read_spef leaves it: with it set to
+# placement, repair_timing stopped on the global router's routes of the
+# cells that it resized (GRT-0703), and with detailed_routing, repair_design
+# on a tree from global routes (RSZ-0074). Unset, the resizer does not
+# rebuffer (RSZ-0075) and does not estimate what it changes, which the
+# second round's extraction then shows.
+set estimated 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+    est::estimate_parasitic_net [eco_sta_net $net]
+    incr estimated
+}
+puts "eco: $estimated changed nets estimated from placement"
+summary edited
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # Slew and capacitance first, then setup, then hold with the flow's margin.
 # Rebuffer chains are removed as in the tree stage.

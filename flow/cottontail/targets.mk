@@ -74,25 +74,39 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# The routed top is repaired by ECO in a flow variant of its own, whose
-# 6_final files are the top's final layout.
+# The routed top is repaired by ECO in two rounds, each in a flow variant
+# of its own: the first on the routed top, the second on the first's
+# result, each reading sign-off's extraction of the layout before it. The
+# second round mends what the first round's rerouted nets brought, since
+# the ECO can only estimate those. Its 6_final files are the top's final
+# layout.
+TOP_ECO1_VARIANT  = eco1
+TOP_ECO1          = $(TOP_WORK)/results/ihp-sg13g2/cottontail/$(TOP_ECO1_VARIANT)
 TOP_FINAL_VARIANT = eco
 TOP_FINAL         = $(TOP_WORK)/results/ihp-sg13g2/cottontail/$(TOP_FINAL_VARIANT)
 TOP_FINAL_RUN     = $(TOP_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 
-# The ECO reads the sign-off command's extraction of the routed top.
+# The ECO reads the sign-off command's extraction of the layout before it.
 TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-routed
 
-# The ECO's GDS stands for the stage, so that a later target does not
-# repeat it while the routed top is older.
+# Each round's last file stands for it, so that a later target does not
+# repeat a round while the layout before it is older.
 top-eco: top-final $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_ECO1)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_ECO1)
+	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
+	    -D work=$(TOP_WORK) -D layout=base --out $(TOP_ECO_SIGNOFF)-1
+	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
+	    ECO_RESULTS=$(TOP_ECO1) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-1/parasitics
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO1_VARIANT) do-6_final.sdc do-6_report
+
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.odb
 	rm -rf $(TOP_FINAL)
 	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
-	    -D work=$(TOP_WORK) -D layout=base --out $(TOP_ECO_SIGNOFF)
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_RESULTS=$(TOP_FINAL) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics
+	    -D work=$(TOP_WORK) -D layout=$(TOP_ECO1_VARIANT) --out $(TOP_ECO_SIGNOFF)-2
+	$(TOP_RUN) FLOW_VARIANT=$(TOP_ECO1_VARIANT) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
+	    ECO_RESULTS=$(TOP_FINAL) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-2/parasitics
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
 
 top-scan: top-eco
@@ -104,7 +118,8 @@ top-scan: top-eco
 # ===========================================================================
 
 # One session a corner, so that each Liberty view has its own
-# clock-to-output. The abstract cuts its obstructions around the notch.
+# clock-to-output. The abstract cuts its obstructions around the notch and
+# leaves TopMetal2 to the chip (specification, supply grid).
 TOP_HANDOFF ?= $(TOP_ROOT)/build/handoff
 TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
                VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
@@ -112,7 +127,7 @@ TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
 top-views: top-eco
 	rm -rf $(TOP_HANDOFF)
 	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1 \
-	    VIEWS_NOTCH="$(TOP_NOTCH)"
+	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2
 	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
 	cp $(TOP_ROOT)/constraints/cottontail.sdc $(TOP_ROOT)/constraints/cottontail_func.sdc \

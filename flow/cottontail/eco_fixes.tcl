@@ -1,0 +1,402 @@
+# ===========================================================================
+# eco_fixes.tcl  Clock-leaf and driver fixes of the ECO stage
+# ===========================================================================
+#
+# Sourced by eco.tcl on the routed top, with sign-off's extraction read.
+# Each procedure returns the instances that it added or moved, so that the
+# ECO legalizes them and routes their nets again.
+
+# ===========================================================================
+# Strips
+# ===========================================================================
+
+# The top's rows lie in three strips: north of the tiles, between the
+# tiles and the SRAMs (the tree strip), and south of the SRAMs. No cell
+# stands in the weight block or the tile row, so a net with pins in two
+# strips crosses one of them unbuffered.
+proc eco_strip_bounds {} {
+    set block [ord::get_db_block]
+    set weight_top [expr {round([lindex $::env(WEIGHT_BLOCK) 3] * [$block getDbUnitsPerMicron])}]
+    set tile_top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tile"} {
+            set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    if {$tile_top == 0} {
+        error "eco_fixes: no tile instance, so the strips are not known"
+    }
+    set ::eco_weight_top $weight_top
+    set ::eco_tile_top   $tile_top
+}
+
+proc eco_strip {inst} {
+    lassign [$inst getLocation] x y
+    if {$y >= $::eco_tile_top} {
+        return north
+    } elseif {$y >= $::eco_weight_top} {
+        return tree
+    }
+    return south
+}
+
+proc eco_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The timer's instance of a database instance
+proc eco_sta_inst {inst} {
+    if {![info exists ::eco_sta_insts]} {
+        set ::eco_sta_insts [dict create]
+        foreach sta_inst [get_cells *] {
+            dict set ::eco_sta_insts [sta::sta_to_db_inst $sta_inst] $sta_inst
+        }
+    }
+    if {![dict exists $::eco_sta_insts $inst]} {
+        unset ::eco_sta_insts
+        return [eco_sta_inst $inst]
+    }
+    return [dict get $::eco_sta_insts $inst]
+}
+
+# ===========================================================================
+# Clock leaves
+# ===========================================================================
+
+proc eco_is_buffer {inst} {
+    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc eco_is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {sg13g2_sdfrbp_*} $master] || [string match {sg13g2_dfrbp_*} $master]}]
+}
+
+# The first cell above a clock net that is not a buffer (a clock gate, a
+# divider or the port), so that two leaves with the same root carry the
+# same clock and enable.
+proc eco_clock_root {net} {
+    set depth 0
+    while {$depth < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "port:[$net getName]"
+        }
+        set inst [$driver getInst]
+        if {![eco_is_buffer $inst]} {
+            return "inst:[$inst getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+        incr depth
+    }
+    error "eco_fixes: clock net [$net getName] has more than 64 buffers above it"
+}
+
+# Leaf nets: driven by a buffer, with at least one register clock pin
+proc eco_clock_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} continue
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] || [[$term getMTerm] getName] eq "CLK"} {
+                if {[eco_is_register [$term getInst]] && [[$term getMTerm] getName] eq "CLK"} {
+                    lappend leaves $net
+                    break
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+proc eco_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            lappend loads $term
+        }
+    }
+    return $loads
+}
+
+# Moves a register's clock pin to another leaf
+proc eco_rehome {term net} {
+    $term disconnect
+    $term connect $net
+}
+
+# Leaves whose loads lie in two strips: the loads outside the leaf
+# buffer's own strip get a clock buffer of their own in the middle of
+# them, so that only one wire with one load crosses the weight block or
+# the tile row. Top run 23 (release build): clknet_5_28_0_clk_regs drove
+# five south registers from the tree strip across the weight block, 270 ps
+# of clock slew at the typical corner.
+proc eco_split_clock_leaves {buffer_cell} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach leaf [eco_clock_leaves] {
+        set driver [[$leaf getFirstOutput] getInst]
+        set home [eco_strip $driver]
+        set by_strip [dict create]
+        foreach term [eco_loads $leaf] {
+            set strip [eco_strip [$term getInst]]
+            if {$strip ne $home} {
+                dict lappend by_strip $strip $term
+            }
+        }
+        dict for {strip terms} $by_strip {
+            set sum_x 0
+            set sum_y 0
+            set pins {}
+            foreach term $terms {
+                lassign [[$term getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                lappend pins [[eco_sta_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {double($sum_x) / [llength $terms] / $dbu}]
+            set y [expr {double($sum_y) / [llength $terms] / $dbu}]
+            set name "eco_clkbuf_[llength $added]_[$leaf getName]"
+            insert_buffer -net [[lindex $pins 0] net] -load_pins $pins -buffer_cell $buffer_cell \
+                -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+            # The buffer takes a hierarchical prefix and a number, so it is
+            # found as the loads' new driver.
+            set driver [[[lindex $terms 0] getNet] getFirstOutput]
+            set buffer [$driver getInst]
+            if {[[$buffer getMaster] getName] ne $buffer_cell || ![string match *$name* [$buffer getName]]} {
+                error "eco_fixes: clock buffer $name was not made"
+            }
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            lappend added $buffer
+            puts [format "eco: clock leaf %s: %d loads in the %s strip get %s at (%.1f, %.1f)" \
+                [$leaf getName] [llength $terms] $strip [$buffer getName] $x $y]
+        }
+    }
+    puts "eco: [llength $added] clock buffers added for leaves across two strips"
+    return $added
+}
+
+# ===========================================================================
+# Port registers
+# ===========================================================================
+
+# Registers on paths from and to the data ports, by clock. Clocks, resets
+# and the test controls are left out: the sign-off modes hold the test
+# controls constant, and the resets have their own bound.
+proc eco_port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {![regexp {^(clk|aclk|rst_n|aresetn|scan_en|test_mode)$} $name]} {
+            lappend inputs $port
+        }
+    }
+    set regs [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![$pin is_top_level_port]} {
+            dict set regs [$pin instance] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set pin [get_property $path startpoint]
+        if {![$pin is_top_level_port]} {
+            dict set regs [$pin instance] 1
+        }
+    }
+    return [dict keys $regs]
+}
+
+# Port registers whose clock arrives more than the limit from their clock's
+# mean at the slow corner move to the leaf of the same root, in their strip
+# and within reach, whose arrival lies nearest the mean. Top run 23
+# (release build): the end of scan chain 5 (control_line[18]) was clocked
+# 0.600 ns after the mean of the port registers, behind a branch that
+# crosses the weight block.
+proc eco_port_skew {limit_ns reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set leaves [eco_clock_leaves]
+    set root [dict create]
+    foreach leaf $leaves {
+        dict set root $leaf [eco_clock_root $leaf]
+    }
+
+    # Arrivals at the port registers, by clock net root
+    set arrival [dict create]
+    set by_clock [dict create]
+    foreach sta_inst [eco_port_registers] {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || ![eco_is_register $inst]} continue
+        set clk_pin [$sta_inst find_pin CLK]
+        if {$clk_pin eq "NULL"} continue
+        set clocks [get_property $clk_pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        set time [get_property $clk_pin arrival_max_rise]
+        dict set arrival $inst $time
+        dict lappend by_clock $clock $inst
+    }
+    set rehomed 0
+    dict for {clock insts} $by_clock {
+        set sum 0.0
+        foreach inst $insts {
+            set sum [expr {$sum + [dict get $arrival $inst]}]
+        }
+        set mean [expr {$sum / [llength $insts]}]
+        set worst 0.0
+        foreach inst $insts {
+            set worst [expr {max($worst, abs([dict get $arrival $inst] - $mean))}]
+        }
+        puts [format "eco: %d port registers on %s, mean clock arrival %.3f ns, farthest %.3f ns from it" \
+            [llength $insts] $clock $mean $worst]
+        foreach inst $insts {
+            set off [expr {[dict get $arrival $inst] - $mean}]
+            if {abs($off) <= $limit_ns} continue
+            set term [$inst findITerm CLK]
+            set leaf [$term getNet]
+            if {![dict exists $root $leaf]} {
+                puts "eco: port register [$inst getName] is not on a leaf of a buffered tree"
+                continue
+            }
+            dict set root $inst [dict get $root $leaf]
+            # Leaves in reach, by their arrival
+            set best NULL
+            set best_off [expr {abs($off)}]
+            set strip [eco_strip $inst]
+            foreach other $leaves {
+                if {$other eq $leaf} continue
+                if {[dict get $root $other] ne [dict get $root $leaf]} continue
+                set loads [eco_loads $other]
+                if {[llength $loads] >= 8} continue
+                set driver [[$other getFirstOutput] getInst]
+                if {[eco_strip $driver] ne $strip} continue
+                if {[eco_distance $driver $inst] > $reach} continue
+                set sample ""
+                foreach load $loads {
+                    if {[[$load getMTerm] getName] eq "CLK" && [eco_is_register [$load getInst]]} {
+                        set sample [$load getInst]
+                        break
+                    }
+                }
+                if {$sample eq ""} continue
+                set other_time [get_property [[eco_sta_inst $sample] find_pin CLK] arrival_max_rise]
+                if {abs($other_time - $mean) < $best_off} {
+                    set best $other
+                    set best_off [expr {abs($other_time - $mean)}]
+                }
+            }
+            if {$best eq "NULL"} {
+                puts [format "eco: port register %s is %.3f ns from the mean, and no leaf in reach is nearer" [$inst getName] $off]
+                continue
+            }
+            eco_rehome $term $best
+            incr rehomed
+            puts [format "eco: port register %s, %.3f ns from the mean, moved to %s (%.3f ns from it)" \
+                [$inst getName] $off [$best getName] $best_off]
+        }
+    }
+    puts "eco: $rehomed port registers moved between leaves"
+}
+
+# ===========================================================================
+# Drivers of long nets
+# ===========================================================================
+
+# Nets that cross the weight block or the tile row run hundreds of um on
+# TopMetal1 with no room for a buffer on the way, and the resizer's own
+# estimate of such a net lies far below the extraction: on top run 23 an
+# o21ai_1 drove 173 fF in 2.0 ns (u_feeder/even_load), capture registers
+# drove up to 423 fF against 300 fF, and a buf_4 gave an SRAM address pin
+# 0.617 ns against 0.595 ns; repair_design left them all. Each pin over
+# its slew or capacitance limit by sign-off's extraction, and each pin of
+# a logic cell's net over the given tighter limits, is mended at its net's
+# driver: a logic cell gets a buffer beside it, which then drives the
+# whole net, and a buffer is sized up.
+proc eco_violators {} {
+    sta::with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set nets [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            # a port
+            continue
+        }
+        set sta_net [$pin net]
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] [list $net $sta_net]
+    }
+    return $nets
+}
+
+proc eco_buffer_drivers {slew_ns cap_pf buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set over [eco_violators]
+    set_max_transition $slew_ns [current_design]
+    set_max_capacitance $cap_pf [current_design]
+    set near [eco_violators]
+    set_max_transition 100 [current_design]
+    set_max_capacitance 100 [current_design]
+
+    set larger {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set buffered 0
+    set sized 0
+    foreach {nets tight} [list $over 0 $near 1] {
+        dict for {name pair} $nets {
+            lassign $pair net sta_net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {sg13g2_buf_*} $master]} {
+                # Buffers are held to their own limits only
+                if {$tight} continue
+                if {[dict exists $larger $master]} {
+                    replace_cell [eco_sta_inst $inst] [dict get $larger $master]
+                    puts "eco: $master [$inst getName] on $name sized up to [dict get $larger $master]"
+                    incr sized
+                } else {
+                    puts "eco: $name stays over its limit, driven by [$inst getName] ($master)"
+                }
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                set box [$driver getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [$inst getLocation] x y
+            }
+            # insert_buffer crashes without a name (OpenROAD 26Q2)
+            insert_buffer -net $sta_net -buffer_cell $buffer_cell \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name "eco_drive_$buffered" -net_name "eco_drive_${buffered}_net"
+            puts "eco: buffer beside [$inst getName]/[[$driver getMTerm] getName] on $name"
+            incr buffered
+        }
+    }
+    puts "eco: $buffered nets buffered beside their drivers, $sized driving buffers sized up"
+}
+
+# The timer's net of a database net, found through one of its pins
+proc eco_sta_net {net} {
+    foreach term [$net getITerms] {
+        set pin [[eco_sta_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+        if {$pin ne "NULL"} {
+            return [$pin net]
+        }
+    }
+    return [sta::find_net [$net getName]]
+}
