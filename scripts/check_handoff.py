@@ -268,7 +268,7 @@ def group_of(port):
     return "other"
 
 
-def compare(corner, liberty_path, table_path):
+def compare(corner, liberty_path, table_path, asynchronous=()):
     reference_corner, loads, reference, bounded, supplies = reference_table(table_path)
     if reference_corner != corner:
         raise CheckError(f"{table_path} is of corner {reference_corner}, not {corner}")
@@ -288,8 +288,34 @@ def compare(corner, liberty_path, table_path):
             continue
         failures.append(f"port {port} of the Liberty view is not timed on the top")
 
+    # An asynchronous input is resampled inside the block, and the top
+    # bounds its paths by set_max_delay without clock latency, which a
+    # setup arc can't state. The view must carry no setup arc for it, and
+    # every setup path from it on the top must end at such a bound; the
+    # bound itself stands in the integration notes.
+    bounds = []
     for key in sorted(set(reference) | set(arcs)):
         kind, port, clock = key
+        if port not in asynchronous or kind != "setup":
+            continue
+        if key in arcs:
+            failures.append(f"setup {port} from {clock}: Liberty arc on an asynchronous input")
+        measured = reference.get(key, (None, None))
+        if any(value is not None for value in measured):
+            if key not in bounded:
+                failures.append(f"setup {port} from {clock}: the top times it against the clock, not a bound")
+            else:
+                bounds.append((port, clock, max(value for value in measured if value is not None)))
+    for port in asynchronous:
+        if port not in reference_ports:
+            failures.append(f"asynchronous input {port} is not an input of the top")
+        elif not any(bound[0] == port for bound in bounds):
+            failures.append(f"asynchronous input {port} has no bounded path on the top")
+
+    for key in sorted(set(reference) | set(arcs)):
+        kind, port, clock = key
+        if port in asynchronous and kind == "setup":
+            continue
         if port not in reference_ports:
             if key[0] != "clock_out_min":
                 failures.append(f"{kind} {port} from {clock}: Liberty arc of a port that the top lacks")
@@ -316,14 +342,17 @@ def compare(corner, liberty_path, table_path):
     if not rows:
         failures.append("no arc was compared")
     untimed = sorted(reference_ports - {row[1] for row in rows})
-    return rows, failures, untimed
+    return rows, failures, untimed, bounds
 
 
-def summary(corner, rows, failures, untimed):
+def summary(corner, rows, failures, untimed, bounds):
     checked = {row[1] for row in rows}
     print(f"Corner {corner}: {len(checked)} ports, {len(rows)} arc edges compared")
     if untimed:
         print(f"  without a path or an arc in either view: {' '.join(untimed)}")
+    for port, clock, value in bounds:
+        print(f"  asynchronous {port} to {clock}: no setup arc, bounded on the top "
+              f"(setup-equivalent {value:.3f} ns)")
     print(f"  {'group':<9} {'kind':<14} {'edges':>5} {'worst ps':>9}  where")
     for group in [prefix + "*" for prefix in GROUPS] + ["other"]:
         for kind in KINDS:
@@ -346,7 +375,10 @@ def main():
     parser = argparse.ArgumentParser(description="Compare hand-off Liberty views with the routed top's port timing")
     parser.add_argument("pairs", nargs="+", metavar="CORNER=LIBERTY,TABLE")
     parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--asynchronous", default="",
+                        help="inputs that the block resamples, with no setup arc in the view")
     options = parser.parse_args()
+    asynchronous = tuple(options.asynchronous.split())
 
     wanted = options.corners.split()
     given = {}
@@ -364,12 +396,12 @@ def main():
             failed = True
             continue
         try:
-            rows, failures, untimed = compare(corner, *given[corner])
+            rows, failures, untimed, bounds = compare(corner, *given[corner], asynchronous)
         except (CheckError, OSError, ValueError) as error:
             print(f"Corner {corner}: FAIL {error}")
             failed = True
             continue
-        summary(corner, rows, failures, untimed)
+        summary(corner, rows, failures, untimed, bounds)
         failed = failed or bool(failures)
     print("check_handoff: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

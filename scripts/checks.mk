@@ -134,9 +134,13 @@ check-handoff-reference:
 	        HANDOFF_TABLE=$(CHECK_WORK)/handoff_$$corner.txt || exit 1; \
 	done
 
+# The asynchronous inputs carry no setup arc in the views, and their top
+# paths must end at a set_max_delay bound.
+CHECK_HANDOFF_ASYNC ?= rst_n aresetn
+
 check-handoff: check-handoff-reference
-	$(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF)) \
-	    $(call CHECK_LOGGED,handoff)
+	$(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
+	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF)) $(call CHECK_LOGGED,handoff)
 
 # ===========================================================================
 # Tests
@@ -148,21 +152,30 @@ CHECK_TEST_TOP_DB ?= $(CHECK_TOP_BASE)/3_place.odb
 test-layout-checks:
 	LAYOUT_TOP_DB=$(CHECK_TEST_TOP_DB) $(CHECK_PYTHON) $(CHECK_ROOT)/tests/test_layout_checks.py
 
-# The reset ports fail on a good view as well, so the test looks for the
-# shifted output's own failure at each corner.
+# Each broken copy of the views must fail at every corner with its own
+# failure: coef_valid's clock-to-output made late, and a setup arc put back
+# on the asynchronous rst_n.
 CHECK_HANDOFF_SHIFTED = $(CHECK_WORK)/handoff_shifted
+CHECK_HANDOFF_ASYNC_CASE = $(CHECK_WORK)/handoff_async_setup
 
 test-handoff-check: check-handoff-reference
-	mkdir -p $(CHECK_HANDOFF_SHIFTED)
+	mkdir -p $(CHECK_HANDOFF_SHIFTED) $(CHECK_HANDOFF_ASYNC_CASE)
 	for corner in $(CHECK_HANDOFF_CORNERS); do \
 	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_shifted.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
 	        > $(CHECK_HANDOFF_SHIFTED)/cottontail_$$corner.lib || exit 1; \
+	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_async_setup.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
+	        > $(CHECK_HANDOFF_ASYNC_CASE)/cottontail_$$corner.lib || exit 1; \
 	done
-	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_SHIFTED)) \
-	    > $(CHECK_WORK)/handoff_shifted.log 2>&1
+	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
+	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_SHIFTED)) > $(CHECK_WORK)/handoff_shifted.log 2>&1
 	cat $(CHECK_WORK)/handoff_shifted.log
+	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
+	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_ASYNC_CASE)) > $(CHECK_WORK)/handoff_async_setup.log 2>&1
+	cat $(CHECK_WORK)/handoff_async_setup.log
 	for corner in $(CHECK_HANDOFF_CORNERS); do \
 	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_shifted.log \
 	        | grep -q "FAIL clock_out_max coef_valid rise from clk" || exit 1; \
+	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_async_setup.log \
+	        | grep -q "FAIL setup rst_n from clk: Liberty arc on an asynchronous input" || exit 1; \
 	done
-	@echo "test-handoff-check: the shifted coef_valid fails at every corner"
+	@echo "test-handoff-check: the shifted coef_valid and the setup arc on rst_n fail at every corner"

@@ -144,6 +144,9 @@ proc eco_split_clock_leaves {buffer_cell} {
         set home [eco_strip $driver]
         set by_strip [dict create]
         foreach term [eco_loads $leaf] {
+            # A buffer that an earlier round put there is already the far
+            # strip's own driver.
+            if {[eco_is_buffer [$term getInst]]} continue
             set strip [eco_strip [$term getInst]]
             if {$strip ne $home} {
                 dict lappend by_strip $strip $term

@@ -124,11 +124,16 @@ TOP_HANDOFF ?= $(TOP_ROOT)/build/handoff
 TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
                VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
 
+# The resets are asynchronous at the chip and resampled inside, so their
+# setup arcs come out of the views (views.tcl).
+TOP_ASYNC_INPUTS = rst_n aresetn
+
 top-views: top-eco
 	rm -rf $(TOP_HANDOFF)
 	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1 \
-	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2
-	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0
+	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2 VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
+	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0 \
+	    VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
 	cp $(TOP_ROOT)/constraints/cottontail.sdc $(TOP_ROOT)/constraints/cottontail_func.sdc \
 	    $(TOP_ROOT)/constraints/cottontail_shift.sdc $(TOP_HANDOFF)/

@@ -70,6 +70,76 @@ set name $::env(VIEWS_NAME)
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner \
     $views/${name}_$view_corner.lib
 
+# Asynchronous inputs
+# Each input named in VIEWS_ASYNC_INPUTS is resampled inside the block, and
+# the block's SDC bounds its paths by set_max_delay without clock latency.
+# write_timing_model still gives it a setup arc against the clock, which
+# counts the latency that the bound refuses, so that arc is taken out; the
+# bound is stated in the integration notes. Hold arcs stay.
+proc views_group_end {text start} {
+    set depth 0
+    set length [string length $text]
+    for {set i $start} {$i < $length} {incr i} {
+        set char [string index $text $i]
+        if {$char eq "\{"} {
+            incr depth
+        } elseif {$char eq "\}"} {
+            incr depth -1
+            if {$depth == 0} {
+                return $i
+            }
+        }
+    }
+    error "views: unbalanced group in the Liberty view"
+}
+
+if {[info exists ::env(VIEWS_ASYNC_INPUTS)] && $::env(VIEWS_ASYNC_INPUTS) ne ""} {
+    set lib_file $views/${name}_$view_corner.lib
+    set stream [open $lib_file r]
+    set text [read $stream]
+    close $stream
+    foreach port $::env(VIEWS_ASYNC_INPUTS) {
+        set pin_start [string first "pin(\"$port\")" $text]
+        if {$pin_start < 0} {
+            error "views: the Liberty view has no pin $port"
+        }
+        set pin_open [string first "\{" $text $pin_start]
+        set pin_end [views_group_end $text $pin_open]
+        set body [string range $text $pin_open $pin_end]
+        set kept ""
+        set removed 0
+        set cursor 0
+        while {[set at [string first "timing()" $body $cursor]] >= 0} {
+            set open [string first "\{" $body $at]
+            set close [views_group_end $body $open]
+            set group [string range $body $at $close]
+            # the group's line starts at the preceding newline
+            set line_start [expr {[string last "\n" $body $at] + 1}]
+            append kept [string range $body $cursor [expr {$line_start - 1}]]
+            if {[regexp {timing_type\s*:\s*setup_rising\s*;} $group]} {
+                incr removed
+                set cursor [expr {$close + 1}]
+                # and the line end after it
+                if {[string index $body $cursor] eq "\n"} {
+                    incr cursor
+                }
+            } else {
+                append kept [string range $body $line_start $close]
+                set cursor [expr {$close + 1}]
+            }
+        }
+        append kept [string range $body $cursor end]
+        if {!$removed} {
+            error "views: the Liberty view has no setup arc on $port"
+        }
+        set text "[string range $text 0 [expr {$pin_open - 1}]]$kept[string range $text [expr {$pin_end + 1}] end]"
+        puts "views: $removed setup arcs taken off the asynchronous input $port"
+    }
+    set stream [open $lib_file w]
+    puts -nonewline $stream $text
+    close $stream
+}
+
 if {!$::env(VIEWS_LEF)} {
     puts "views: $view_corner written to $views"
 } else {
