@@ -134,12 +134,16 @@ export LAYER_PARASITICS_FILE   = $(TOP_DIR)/layer_rc.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 
-# ECO (eco.tcl, eco_fixes.tcl): port registers more than ECO_PORT_SKEW ns
-# from their clock's mean arrival at the slow corner move to a nearer
-# leaf (sign-off allows 0.5 ns; its mean read 0.09 ns lower than the
-# ECO's on top run 23), and logic cells whose nets reach ECO_DRIVER_SLEW
-# ns or ECO_DRIVER_CAP pF get a buffer beside them (Liberty allows 2.507
-# ns and 0.3 pF on most outputs).
+# ECO (eco.tcl, eco_fixes.tcl): clock loads whose edge is slower than
+# ECO_CLOCK_SLEW ns at the slow corner get a leaf buffer of their own
+# where a buffer can shorten their wire (sign-off allows 150 ps at the
+# typical corner, which read 0.82 times the slow corner's slew on top run
+# 23); port registers more than ECO_PORT_SKEW ns from their clock's mean
+# arrival at the slow corner move to a nearer leaf (sign-off allows
+# 0.5 ns); and logic cells whose nets reach ECO_DRIVER_SLEW ns or
+# ECO_DRIVER_CAP pF get a buffer beside them (Liberty allows 2.507 ns and
+# 0.3 pF on most outputs).
+export ECO_CLOCK_SLEW  = 0.16
 export ECO_PORT_SKEW   = 0.3
 export ECO_DRIVER_SLEW = 1.8
 export ECO_DRIVER_CAP  = 0.25

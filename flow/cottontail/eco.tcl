@@ -68,14 +68,15 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Clock leaves and drivers of long nets, judged on sign-off's extraction
-# (eco_fixes.tcl): port registers far from their clock's mean arrival move
-# to a leaf nearer it, a leaf's loads in a second strip get a buffer of
-# their own, and pins over their limits, or logic-cell pins over the
-# tighter ones given here, are mended at their net's driver.
+# (eco_fixes.tcl): a clock leaf's loads with slow edges in a second strip,
+# or far from the leaf buffer, get a buffer of their own, port registers
+# far from their clock's mean arrival move to a leaf nearer it, and pins
+# over their limits, or logic-cell pins over the tighter ones given here,
+# are mended at their net's driver.
 source [file join [file dirname [info script]] eco_fixes.tcl]
 eco_strip_bounds
+eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150
 eco_port_skew $::env(ECO_PORT_SKEW) 400
-eco_split_clock_leaves sg13g2_buf_16
 eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8
 
 # The edited nets are routed before the resizer reads their routes, which

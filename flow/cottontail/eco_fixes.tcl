@@ -130,58 +130,84 @@ proc eco_rehome {term net} {
     $term connect $net
 }
 
-# Leaves whose loads lie in two strips: the loads outside the leaf
-# buffer's own strip get a clock buffer of their own in the middle of
-# them, so that only one wire with one load crosses the weight block or
-# the tile row. Top run 23 (release build): clknet_5_28_0_clk_regs drove
-# five south registers from the tree strip across the weight block, 270 ps
-# of clock slew at the typical corner.
-proc eco_split_clock_leaves {buffer_cell} {
+# Clock leaves whose loads see more than the given slew at the slow corner,
+# by sign-off's extraction, on a wire that a buffer can shorten: when such
+# a load lies in a strip other than the leaf buffer's, all of the leaf's
+# loads in that strip get a clock buffer of their own in the middle of
+# them, so that one wire with one load crosses the weight block or the
+# tile row; in the leaf buffer's own strip, such loads more than the given
+# distance from it get one. Top run 23 (release build): clknet_5_28_0_clk_regs
+# drove five south registers from the tree strip across the weight block,
+# 270 ps of clock slew at the typical corner. A leaf whose far loads are
+# sharp enough is left alone, because the buffer would move their clock
+# later by its delay.
+proc eco_split_clock_leaves {buffer_cell slew_ns reach_um} {
     set block [ord::get_db_block]
-    set added {}
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach_um * $dbu)}]
+    set groups {}
+    set slow_home [dict create]
     foreach leaf [eco_clock_leaves] {
         set driver [[$leaf getFirstOutput] getInst]
         set home [eco_strip $driver]
         set by_strip [dict create]
+        set slow [dict create]
         foreach term [eco_loads $leaf] {
             # A buffer that an earlier round put there is already the far
             # strip's own driver.
             if {[eco_is_buffer [$term getInst]]} continue
+            set pin [[eco_sta_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+            set slew [get_property $pin slew_max]
             set strip [eco_strip [$term getInst]]
-            if {$strip ne $home} {
-                dict lappend by_strip $strip $term
+            dict lappend by_strip $strip $term
+            if {$slew > $slew_ns} {
+                if {$strip ne $home} {
+                    dict set slow $strip 1
+                } elseif {[eco_distance $driver [$term getInst]] > $reach} {
+                    dict lappend slow_home $leaf $term
+                }
             }
         }
         dict for {strip terms} $by_strip {
-            set sum_x 0
-            set sum_y 0
-            set pins {}
-            foreach term $terms {
-                lassign [[$term getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                lappend pins [[eco_sta_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+            if {$strip ne $home && [dict exists $slow $strip]} {
+                lappend groups [list $leaf $strip $terms]
             }
-            set dbu [$block getDbUnitsPerMicron]
-            set x [expr {double($sum_x) / [llength $terms] / $dbu}]
-            set y [expr {double($sum_y) / [llength $terms] / $dbu}]
-            set name "eco_clkbuf_[llength $added]_[$leaf getName]"
-            insert_buffer -net [[lindex $pins 0] net] -load_pins $pins -buffer_cell $buffer_cell \
-                -location [list $x $y] -buffer_name $name -net_name "${name}_net"
-            # The buffer takes a hierarchical prefix and a number, so it is
-            # found as the loads' new driver.
-            set driver [[[lindex $terms 0] getNet] getFirstOutput]
-            set buffer [$driver getInst]
-            if {[[$buffer getMaster] getName] ne $buffer_cell || ![string match *$name* [$buffer getName]]} {
-                error "eco_fixes: clock buffer $name was not made"
-            }
-            [[$buffer findITerm X] getNet] setSigType CLOCK
-            lappend added $buffer
-            puts [format "eco: clock leaf %s: %d loads in the %s strip get %s at (%.1f, %.1f)" \
-                [$leaf getName] [llength $terms] $strip [$buffer getName] $x $y]
+        }
+        if {[dict exists $slow_home $leaf]} {
+            lappend groups [list $leaf $home [dict get $slow_home $leaf]]
         }
     }
-    puts "eco: [llength $added] clock buffers added for leaves across two strips"
+
+    set added {}
+    foreach group $groups {
+        lassign $group leaf strip terms
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach term $terms {
+            lassign [[$term getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [[eco_sta_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+        }
+        set x [expr {double($sum_x) / [llength $terms] / $dbu}]
+        set y [expr {double($sum_y) / [llength $terms] / $dbu}]
+        set name "eco_clkbuf_[llength $added]_[$leaf getName]"
+        insert_buffer -net [[lindex $pins 0] net] -load_pins $pins -buffer_cell $buffer_cell \
+            -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+        # The buffer takes a hierarchical prefix and a number, so it is
+        # found as the loads' new driver.
+        set driver [[[lindex $terms 0] getNet] getFirstOutput]
+        set buffer [$driver getInst]
+        if {[[$buffer getMaster] getName] ne $buffer_cell || ![string match *$name* [$buffer getName]]} {
+            error "eco_fixes: clock buffer $name was not made"
+        }
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        lappend added $buffer
+        puts [format "eco: clock leaf %s: %d loads in the %s strip get %s at (%.1f, %.1f)" \
+            [$leaf getName] [llength $terms] $strip [$buffer getName] $x $y]
+    }
+    puts "eco: [llength $added] clock buffers added for loads with slow clock edges"
     return $added
 }
 
@@ -232,7 +258,25 @@ proc eco_port_skew {limit_ns reach_um} {
         dict set root $leaf [eco_clock_root $leaf]
     }
 
-    # Arrivals at the port registers, by clock net root
+    # The mean is taken over every register of the clock, as the port
+    # budgets count from it.
+    set sum [dict create]
+    set count [dict create]
+    foreach inst [$block getInsts] {
+        if {![eco_is_register $inst]} continue
+        set clk_pin [[eco_sta_inst $inst] find_pin CLK]
+        if {$clk_pin eq "NULL"} continue
+        set clocks [get_property $clk_pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        dict incr count $clock
+        if {![dict exists $sum $clock]} {
+            dict set sum $clock 0.0
+        }
+        dict set sum $clock [expr {[dict get $sum $clock] + [get_property $clk_pin arrival_max_rise]}]
+    }
+
+    # Arrivals at the port registers, by clock
     set arrival [dict create]
     set by_clock [dict create]
     foreach sta_inst [eco_port_registers] {
@@ -249,17 +293,13 @@ proc eco_port_skew {limit_ns reach_um} {
     }
     set rehomed 0
     dict for {clock insts} $by_clock {
-        set sum 0.0
-        foreach inst $insts {
-            set sum [expr {$sum + [dict get $arrival $inst]}]
-        }
-        set mean [expr {$sum / [llength $insts]}]
+        set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
         set worst 0.0
         foreach inst $insts {
             set worst [expr {max($worst, abs([dict get $arrival $inst] - $mean))}]
         }
-        puts [format "eco: %d port registers on %s, mean clock arrival %.3f ns, farthest %.3f ns from it" \
-            [llength $insts] $clock $mean $worst]
+        puts [format "eco: %d port registers on %s; mean clock arrival of its %d registers %.3f ns, farthest port register %.3f ns from it" \
+            [llength $insts] $clock [dict get $count $clock] $mean $worst]
         foreach inst $insts {
             set off [expr {[dict get $arrival $inst] - $mean}]
             if {abs($off) <= $limit_ns} continue
