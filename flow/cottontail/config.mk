@@ -143,7 +143,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 # 0.5 ns); and logic cells whose nets reach ECO_DRIVER_SLEW ns or
 # ECO_DRIVER_CAP pF get a buffer beside them (Liberty allows 2.507 ns and
 # 0.3 pF on most outputs).
+# A round whose input is clean by its extraction, with register clock
+# edges within ECO_CLEAN_CLOCK_SLEW and port registers within
+# ECO_CLEAN_PORT_SKEW of the mean, writes it unchanged.
 export ECO_CLOCK_SLEW  = 0.16
+export ECO_CLEAN_CLOCK_SLEW = 0.175
+export ECO_CLEAN_PORT_SKEW  = 0.45
 export ECO_PORT_SKEW   = 0.3
 export ECO_DRIVER_SLEW = 1.8
 export ECO_DRIVER_CAP  = 0.25

@@ -36,6 +36,31 @@ proc summary {label} {
 set before [summary before]
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
+# A layout that the extraction shows clean is written unchanged: a round
+# that routed again without need would move the extended nets (below) for
+# nothing. Clean is setup and hold met at both corners, no slew or
+# capacitance miss, register clock edges within ECO_CLEAN_CLOCK_SLEW and
+# port registers within ECO_CLEAN_PORT_SKEW of their clock's mean, all at
+# the slow corner.
+source [file join [file dirname [info script]] eco_fixes.tcl]
+lassign [eco_clock_state] clock_slew port_skew
+puts [format "eco: slowest register clock edge %.3f ns, port register %.3f ns from its clock's mean" \
+    $clock_slew $port_skew]
+if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0
+    && [sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -max] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && $clock_slew <= $::env(ECO_CLEAN_CLOCK_SLEW) && $port_skew <= $::env(ECO_CLEAN_PORT_SKEW)} {
+    puts "eco: clean by the extraction, written unchanged"
+    set stream [open $::env(REPORTS_DIR)/7_eco.rpt w]
+    puts $stream $before
+    puts $stream "eco: clean by the extraction, written unchanged"
+    close $stream
+    write_db $eco_dir/6_1_fill.odb
+    write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+    file copy -force $eco_dir/6_1_fill.sdc $eco_dir/5_route.sdc
+    exit
+}
+
 # ===========================================================================
 # Repair
 # ===========================================================================
@@ -73,7 +98,6 @@ global_route -start_incremental
 # far from their clock's mean arrival move to a leaf nearer it, and pins
 # over their limits, or logic-cell pins over the tighter ones given here,
 # are mended at their net's driver.
-source [file join [file dirname [info script]] eco_fixes.tcl]
 eco_strip_bounds
 eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150
 eco_port_skew $::env(ECO_PORT_SKEW) 400

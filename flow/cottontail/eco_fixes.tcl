@@ -215,6 +215,56 @@ proc eco_split_clock_leaves {buffer_cell slew_ns reach_um} {
 # Port registers
 # ===========================================================================
 
+# Sums and counts of the clock arrivals at every register, by clock: the
+# mean is taken over every register of the clock, as the port budgets
+# count from it.
+proc eco_clock_means {} {
+    set block [ord::get_db_block]
+    set sum [dict create]
+    set count [dict create]
+    foreach inst [$block getInsts] {
+        if {![eco_is_register $inst]} continue
+        set clk_pin [[eco_sta_inst $inst] find_pin CLK]
+        if {$clk_pin eq "NULL"} continue
+        set clocks [get_property $clk_pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        dict incr count $clock
+        if {![dict exists $sum $clock]} {
+            dict set sum $clock 0.0
+        }
+        dict set sum $clock [expr {[dict get $sum $clock] + [get_property $clk_pin arrival_max_rise]}]
+    }
+    return [list $sum $count]
+}
+
+# The slowest edge at a register's clock pin, and the port register
+# farthest from its clock's mean arrival, at the slow corner (ns)
+proc eco_clock_state {} {
+    set block [ord::get_db_block]
+    set slowest 0.0
+    foreach inst [$block getInsts] {
+        if {![eco_is_register $inst]} continue
+        set clk_pin [[eco_sta_inst $inst] find_pin CLK]
+        if {$clk_pin eq "NULL"} continue
+        set slowest [expr {max($slowest, [get_property $clk_pin slew_max])}]
+    }
+    lassign [eco_clock_means] sum count
+    set farthest 0.0
+    foreach sta_inst [eco_port_registers] {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || ![eco_is_register $inst]} continue
+        set clk_pin [$sta_inst find_pin CLK]
+        if {$clk_pin eq "NULL"} continue
+        set clocks [get_property $clk_pin clocks]
+        if {[llength $clocks] != 1} continue
+        set clock [get_full_name [lindex $clocks 0]]
+        set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
+        set farthest [expr {max($farthest, abs([get_property $clk_pin arrival_max_rise] - $mean))}]
+    }
+    return [list $slowest $farthest]
+}
+
 # Registers on paths from and to the data ports, by clock. Clocks, resets
 # and the test controls are left out: the sign-off modes hold the test
 # controls constant, and the resets have their own bound.
@@ -258,23 +308,7 @@ proc eco_port_skew {limit_ns reach_um} {
         dict set root $leaf [eco_clock_root $leaf]
     }
 
-    # The mean is taken over every register of the clock, as the port
-    # budgets count from it.
-    set sum [dict create]
-    set count [dict create]
-    foreach inst [$block getInsts] {
-        if {![eco_is_register $inst]} continue
-        set clk_pin [[eco_sta_inst $inst] find_pin CLK]
-        if {$clk_pin eq "NULL"} continue
-        set clocks [get_property $clk_pin clocks]
-        if {[llength $clocks] != 1} continue
-        set clock [get_full_name [lindex $clocks 0]]
-        dict incr count $clock
-        if {![dict exists $sum $clock]} {
-            dict set sum $clock 0.0
-        }
-        dict set sum $clock [expr {[dict get $sum $clock] + [get_property $clk_pin arrival_max_rise]}]
-    }
+    lassign [eco_clock_means] sum count
 
     # Arrivals at the port registers, by clock
     set arrival [dict create]

@@ -74,40 +74,42 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# The routed top is repaired by ECO in two rounds, each in a flow variant
-# of its own: the first on the routed top, the second on the first's
-# result, each reading sign-off's extraction of the layout before it. The
-# second round mends what the first round's rerouted nets brought, since
-# the ECO can only estimate those. Its 6_final files are the top's final
-# layout.
-TOP_ECO1_VARIANT  = eco1
-TOP_ECO1          = $(TOP_WORK)/results/ihp-sg13g2/cottontail/$(TOP_ECO1_VARIANT)
+# The routed top is repaired by ECO in up to three rounds, each in a flow
+# variant of its own and each reading sign-off's extraction of the layout
+# before it: a round can only estimate the nets that it routes again, and
+# the next one sees them extracted. A round whose input is clean by the
+# extraction writes it unchanged. The last round's 6_final files are the
+# top's final layout.
+TOP_ECO_RESULTS   = $(TOP_WORK)/results/ihp-sg13g2/cottontail
 TOP_FINAL_VARIANT = eco
-TOP_FINAL         = $(TOP_WORK)/results/ihp-sg13g2/cottontail/$(TOP_FINAL_VARIANT)
+TOP_FINAL         = $(TOP_ECO_RESULTS)/$(TOP_FINAL_VARIANT)
 TOP_FINAL_RUN     = $(TOP_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 
 # The ECO reads the sign-off command's extraction of the layout before it.
-TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-routed
+TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-eco
+
+# One round: variant, the variant that it repairs
+TOP_ECO_ROUND = \
+	rm -rf $(TOP_ECO_RESULTS)/$(1) && \
+	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
+	    -D work=$(TOP_WORK) -D layout=$(2) --out $(TOP_ECO_SIGNOFF)-$(1) && \
+	$(TOP_RUN) FLOW_VARIANT=$(2) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1) \
+	    ECO_RESULTS=$(TOP_ECO_RESULTS)/$(1) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-$(1)/parasitics && \
+	$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
 
 # Each round's last file stands for it, so that a later target does not
 # repeat a round while the layout before it is older.
 top-eco: top-final $(TOP_FINAL)/6_final.gds
 
-$(TOP_ECO1)/6_final.odb: $(TOP_RESULTS)/6_final.odb
-	rm -rf $(TOP_ECO1)
-	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
-	    -D work=$(TOP_WORK) -D layout=base --out $(TOP_ECO_SIGNOFF)-1
-	$(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_1 \
-	    ECO_RESULTS=$(TOP_ECO1) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-1/parasitics
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO1_VARIANT) do-6_final.sdc do-6_report
+$(TOP_ECO_RESULTS)/eco1/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	$(call TOP_ECO_ROUND,eco1,base)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_ECO1)/6_final.odb
-	rm -rf $(TOP_FINAL)
-	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
-	    -D work=$(TOP_WORK) -D layout=$(TOP_ECO1_VARIANT) --out $(TOP_ECO_SIGNOFF)-2
-	$(TOP_RUN) FLOW_VARIANT=$(TOP_ECO1_VARIANT) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
-	    ECO_RESULTS=$(TOP_FINAL) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-2/parasitics
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
+$(TOP_ECO_RESULTS)/eco2/6_final.odb: $(TOP_ECO_RESULTS)/eco1/6_final.odb
+	$(call TOP_ECO_ROUND,eco2,eco1)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO_RESULTS)/eco2/6_final.odb
+	$(call TOP_ECO_ROUND,$(TOP_FINAL_VARIANT),eco2)
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
 
 top-scan: top-eco
 	$(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/scan_trace.tcl \
