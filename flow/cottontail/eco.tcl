@@ -5,23 +5,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-set ::clock_tree_built 1
-source $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
 
 # ===========================================================================
-# Parasitics
+# Parasitics and constraints
 # ===========================================================================
 
 # The sign-off command's extraction of the routed top at its slow and fast
 # corners. The flow's own extraction read the readback path 4.8 ns faster
 # and found none of sign-off's slew misses on top run 20.
-read_spef -corner slow [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
-read_spef -corner fast [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
+proc read_extraction {} {
+    read_spef -corner slow [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
+    read_spef -corner fast [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
+}
+read_extraction
+
+# The constraints are read on the extracted clock trees, as sign-off reads
+# them: their port budgets count from the register nearest the mean clock
+# arrival, and without the extraction they took another one, whose clock
+# came 0.18 ns earlier, so the ECO read coef_ready's path to frame_count as
+# met while sign-off had it 0.18 ns short (release layout, second round).
+# The extraction is read again after them, since a load set after it is
+# timed wrongly until it is.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_extraction
 
 proc summary {label} {
     set line [format "eco: %-6s slow setup %7.3f ns (tns %9.3f), fast hold %7.3f ns, slow hold %7.3f ns, slew %d, capacitance %d" \
