@@ -128,7 +128,17 @@ interface       clock    input, max       output, max      ports
 The test ports are bounded by the block's constraints rather than by a
 limit of the specification. ``scan_en``, ``test_mode`` and ``scan_in`` take
 1.5 ns and ``scan_out`` 4.0 ns, against ``aclk`` for chain 6 and ``clk``
-for the others. ``rst_n`` and ``aresetn`` are asynchronous at the pins.
+for the others.
+
+``rst_n`` and ``aresetn`` are asynchronous at the pins and resampled
+inside. The block bounds each pin's paths to its first synchronizer stage
+and to the handshake outputs that it masks by one period of its domain,
+7.5 ns for ``rst_n`` and 15 ns for ``aresetn``, counted from the pin
+without clock latency (``set_max_delay -ignore_clock_latency`` in the
+block's SDC). A Liberty setup arc can't state such a bound, so the views
+carry none for these two pins; their hold arcs stay. The chip must time
+the reset pins against these bounds itself, and the hand-off check confirms
+that every setup path from them on the routed top ends at one.
 
 The budgets hold for the driver and load in the table below, with which
 every port of the block was timed.
@@ -244,8 +254,9 @@ through TopVia2. The kit's rule TM2.bR requires 5.0 um between TopMetal2
 lines where one of them is wider than 5.0 um and they run in parallel for
 more than 50 um. TM2.bR is a recommended rule, which the kit's deck checks
 only when its recommended rules are run. TM2.b (2.0 um) always applies.
-Note that the LEF still lists TopMetal2 as an obstruction over the L, so a
-chip router must be told to ignore it there.
+The LEF obstructs Metal1 to TopMetal1 over the L and leaves TopMetal2
+free: the view script takes that layer's obstruction out only after it has
+found no shape, pin or macro of the block on it.
 
 6.2 Static drop
 ---------------

@@ -138,7 +138,9 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 # ECO_CLOCK_SLEW ns at the slow corner get a leaf buffer of their own
 # where a buffer can shorten their wire (sign-off allows 150 ps at the
 # typical corner, which read 0.82 times the slow corner's slew on top run
-# 23); port registers more than ECO_PORT_SKEW ns from their clock's mean
+# 23; a buffer also makes the clock later, which moved a port register's
+# clock 0.33 ns on the release layout, so only edges near the limit get
+# one); port registers more than ECO_PORT_SKEW ns from their clock's mean
 # arrival at the slow corner move to a nearer leaf (sign-off allows
 # 0.5 ns); and logic cells whose nets reach ECO_DRIVER_SLEW ns or
 # ECO_DRIVER_CAP pF get a buffer beside them (Liberty allows 2.507 ns and
@@ -146,12 +148,16 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 # A round whose input is clean by its extraction, with register clock
 # edges within ECO_CLEAN_CLOCK_SLEW and port registers within
 # ECO_CLEAN_PORT_SKEW of the mean, writes it unchanged.
-export ECO_CLOCK_SLEW  = 0.16
+export ECO_CLOCK_SLEW  = 0.175
 export ECO_CLEAN_CLOCK_SLEW = 0.175
 export ECO_CLEAN_PORT_SKEW  = 0.45
 export ECO_PORT_SKEW   = 0.3
 export ECO_DRIVER_SLEW = 1.8
 export ECO_DRIVER_CAP  = 0.25
+# A round's repair aims at ECO_SETUP_MARGIN ns of setup slack, because the
+# nets that it routes again moved setup by up to 0.2 ns between its own
+# estimate and the next extraction (release layout, rounds 2 and 3).
+export ECO_SETUP_MARGIN = 0.15
 
 # The trial route of the placed top (top-grt) counts the crossings of the
 # SRAM rows in the weight block (um).

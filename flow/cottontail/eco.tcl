@@ -143,7 +143,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # Rebuffer chains are removed as in the tree stage.
 source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 remove_chains
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -294,8 +294,9 @@ proc eco_port_registers {} {
 }
 
 # Port registers whose clock arrives more than the limit from their clock's
-# mean at the slow corner move to the leaf of the same root, in their strip
-# and within reach, whose arrival lies nearest the mean. Top run 23
+# mean at the slow corner move to the leaf of the same root within reach
+# whose arrival lies nearest the mean, in their own strip unless their leaf
+# buffer already stands in another. Top run 23
 # (release build): the end of scan chain 5 (control_line[18]) was clocked
 # 0.600 ns after the mean of the port registers, behind a branch that
 # crosses the weight block.
@@ -347,14 +348,17 @@ proc eco_port_skew {limit_ns reach_um} {
             # Leaves in reach, by their arrival
             set best NULL
             set best_off [expr {abs($off)}]
+            # A leaf in the register's strip, or in any strip when its own
+            # leaf buffer already stands in another one
             set strip [eco_strip $inst]
+            set any_strip [expr {[eco_strip [[$leaf getFirstOutput] getInst]] ne $strip}]
             foreach other $leaves {
                 if {$other eq $leaf} continue
                 if {[dict get $root $other] ne [dict get $root $leaf]} continue
                 set loads [eco_loads $other]
                 if {[llength $loads] >= 8} continue
                 set driver [[$other getFirstOutput] getInst]
-                if {[eco_strip $driver] ne $strip} continue
+                if {!$any_strip && [eco_strip $driver] ne $strip} continue
                 if {[eco_distance $driver $inst] > $reach} continue
                 set sample ""
                 foreach load $loads {
