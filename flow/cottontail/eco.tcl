@@ -89,11 +89,22 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# A net's connections alone, without the cells' masters and places
+proc net_terms {net} {
+    set terms {}
+    foreach term [$net getITerms] {
+        lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $terms]
+}
+
 set start_pins [dict create]
+set start_terms [dict create]
 set start_masters [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set start_pins [$net getName] [net_pins $net]
+    dict set start_terms [$net getName] [net_terms $net]
 }
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
@@ -127,15 +138,35 @@ global_route -start_incremental
 # on a tree from global routes (RSZ-0074). Unset, the resizer does not
 # rebuffer (RSZ-0075) and does not estimate what it changes, which the
 # second round's extraction then shows.
-set estimated 0
+#
+# When no net has new connections, only cells were sized up, and every net
+# keeps its extraction: estimate_parasitic_net crashed in such a round, in
+# est::computeAverageCutResistance (third round of release build 2, where
+# one buffer was sized up and none inserted), while the rounds that had
+# inserted buffers estimated their nets without fault. Otherwise every
+# changed net is estimated, as before.
+set connected 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
-    est::estimate_parasitic_net [eco_sta_net $net]
-    incr estimated
+    if {![dict exists $start_terms $name] || [dict get $start_terms $name] ne [net_terms $net]} {
+        set connected 1
+        break
+    }
 }
-puts "eco: $estimated changed nets estimated from placement"
+set estimated 0
+if {$connected} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+        est::estimate_parasitic_net [eco_sta_net $net]
+        incr estimated
+    }
+    puts "eco: $estimated changed nets estimated from placement"
+} else {
+    puts "eco: no net has new connections, so every net keeps its extraction"
+}
 summary edited
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
