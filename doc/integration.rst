@@ -27,12 +27,13 @@ tile views                 LEF and Liberty of ``tile``
 reference model            ``model/cottontail_model.py`` and its vectors
 ========================== ===================================================
 
-Every figure below names the run that made it. Most are from the release
-build, whose top final layout is the ECO's, and the others name their own
-run. Figures from the flow's extraction or from the abstract views are
-estimates and are marked so. The release build did not pass sign-off (its
-worst setup slack is -0.96 ns at the slow corner), so its timing figures
-describe that layout only.
+Every figure below names the run that made it. Most are from release build
+2 (tile run 7, top run 24), whose top final layout is the third ECO
+round's, and the others name their own run. Figures from the flow's
+extraction or from the abstract views are estimates and are marked so.
+Release build 2 did not pass sign-off (setup -0.035 ns on one endpoint at
+the slow corner, and port skew 0.742 ns on four registers against 0.5 ns),
+so its timing figures describe that layout only.
 
 2 Clocks
 ========
@@ -64,47 +65,47 @@ edge, ``aclk`` at x = 1,588.22 um and ``clk`` at x = 1,590.14 um.
 -------------------
 
 The table below gives the clock arrivals at the block's registers in the
-final layout of the release build, with the sg13g2_buf_4 driver of the
+final layout of release build 2, with the sg13g2_buf_4 driver of the
 constraints at each clock pin and 5% derates. They come from the project's
 clock tree report on the flow's extraction, so they are estimates. The
-port budgets of section 3 count from the mean arrivals, which the sign-off
-run of the release build gives on its own extraction as 2.741 ns (``clk``)
-and 3.007 ns (``aclk``) at the slow corner and 1.186 and 1.246 ns at the
-fast corner.
+port budgets of section 3 count from the register nearest the mean
+arrival, which the sign-off run of release build 2 takes on its own
+extraction at 2.911 ns (``clk``) and 3.150 ns (``aclk``) at the slow
+corner and 1.262 and 1.296 ns at the fast corner.
 
 ================================== ========================= =========================
 sinks                              slow, max rise            fast, min rise
 ================================== ========================= =========================
-``clk`` registers (2,518)          2.615 to 3.397 ns,        1.058 to 1.521 ns,
-                                   mean 2.808 ns             mean 1.155 ns
-``aclk`` registers (164)           3.063 to 3.136 ns,        1.179 to 1.212 ns,
-                                   mean 3.107 ns             mean 1.201 ns
-``aclk`` mean against ``clk`` mean +0.298 ns                 +0.046 ns
-SRAM clock pins (8)                1.929 to 2.063 ns         0.791 to 0.881 ns
-tile clock pins (4)                1.643 to 1.668 ns         0.673 to 0.695 ns
+``clk`` registers (2,518)          2.696 to 4.158 ns,        1.114 to 1.947 ns,
+                                   mean 2.979 ns             mean 1.230 ns
+``aclk`` registers (164)           3.191 to 3.287 ns,        1.230 to 1.271 ns,
+                                   mean 3.252 ns             mean 1.257 ns
+``aclk`` mean against ``clk`` mean +0.273 ns                 +0.026 ns
+SRAM clock pins (8)                2.149 to 2.252 ns         0.891 to 0.964 ns
+tile clock pins (4)                1.676 to 1.743 ns         0.701 to 0.741 ns
 ================================== ========================= =========================
 
-The ``aclk`` registers see their clock 0.298 ns after the ``clk``
+The ``aclk`` registers see their clock 0.273 ns after the ``clk``
 registers at the slow corner, although the ``aclk`` tree is meant to be
 balanced to them (Cottontail-CMP block specification, section 12). With
 ``aclk`` up to 0.2 ns late at its pin as well, the two arrive up to about
 0.5 ns apart.
 
 The Liberty views carry the clock tree paths in the table below (rise,
-release build). They are taken on the flow's extraction with an ideal edge
-at each pin and without derates, so they are estimates and differ from the
-figures above. For ``clk``, the slow
-minimum and both fast figures lie below every register arrival, close to
-the arrivals at the tile and SRAM clock pins, so they are not the
-registers' insertion delay. A chip tool that takes the insertion delay from
-the Liberty views must be given the register arrivals instead.
+release build 2). They are taken on the flow's extraction with an ideal
+edge at each pin and without derates, and without the driving cell of
+either clock pin, so they are estimates and differ from the figures above.
+For ``clk`` the minimum lies near the SRAM clock pins' arrival, not the
+registers', so it is not the registers' insertion delay. A chip tool that
+takes the insertion delay from the Liberty views must be given the
+register arrivals instead.
 
 ========= ============= ============= ============= ============= ===========
 pin       slow min      slow max      fast min      fast max      pin cap,
                                                                   slow
 ========= ============= ============= ============= ============= ===========
-``clk``   1.277 ns      2.929 ns      0.611 ns      0.831 ns      0.170 pF
-``aclk``  2.917 ns      2.986 ns      1.241 ns      1.276 ns      0.019 pF
+``clk``   2.244 ns      3.605 ns      1.068 ns      1.937 ns      0.212 pF
+``aclk``  2.985 ns      3.077 ns      1.276 ns      1.320 ns      0.018 pF
 ========= ============= ============= ============= ============= ===========
 
 3 Port budgets
@@ -207,12 +208,11 @@ simulation starts in shift mode.
 
 Every flop of the block is a scan flop, and no chain mixes the two clocks.
 The chains shift at 40 ns with both clocks in phase. The table below gives
-their lengths in the release build. The top's chains are those of the scan
+their lengths in release build 2. The top's chains are those of the scan
 trace of its final layout, and the tile's chains were traced in the final
 netlists of the top and the tile by the chain trace of the scan shift
 simulation, which agrees on the top's chains. The scan shift simulation
-itself was last run on top run 20 and tile run 4, whose top chains held 393
-or 394 flops.
+passed on the final netlists of both levels of release build 2.
 
 ========= ======== ========================= =================================
 chain     clock    flops                     contents
@@ -236,7 +236,8 @@ The longest chain is 420 flops.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south.
-The table below gives them from the LEF of the release build.
+The table below gives them from the LEF of the first release build (top
+run 23); the supply grid's script has not changed since.
 
 ====== ========== ======= ======== ============== ===============================
 net    layer      width   pitch    first strap    straps
@@ -272,8 +273,8 @@ the release build at the typical corner (1.20 V).
 ====== ========== ========== ========== ==========
 rail   tile       top        total      limit
 ====== ========== ========== ========== ==========
-VDD    0.069%     0.043%     0.113%     3.0%
-VSS    0.046%     0.048%     0.094%     3.0%
+VDD    0.044%     0.059%     0.103%     3.0%
+VSS    0.032%     0.049%     0.081%     3.0%
 ====== ========== ========== ========== ==========
 
 7 Outline and notch

@@ -242,3 +242,53 @@ with the record that describes it.
      - 0
      - 457,318 um2
      - top_07_release_build
+   * - top 23, ECO trial A
+     - 7edd6c0
+     - two ECO rounds on top 23's route
+     - -0.139
+     - --
+     - -0.010
+     - --
+     - --
+     - --
+     - top_08_eco_rounds
+   * - top 23, ECO trial B
+     - cbe6f30
+     - two ECO rounds on top 23's route
+     - -0.180
+     - --
+     - +0.064
+     - --
+     - --
+     - --
+     - top_08_eco_rounds
+   * - top 23, ECO trial B + 1
+     - d73fe67
+     - a third ECO round on trial B
+     - -0.043
+     - --
+     - +0.081
+     - --
+     - --
+     - --
+     - top_08_eco_rounds
+   * - tile 7
+     - 21feaca, make signoff
+     - GDS, sign-off
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,330 um2
+     - top_09_release_build_2
+   * - top 24
+     - 21feaca, make signoff; third ECO round and sign-off resumed at bb79d9a
+     - GDS, three ECO rounds, sign-off
+     - -0.035
+     - -0.035
+     - +0.078
+     - 0
+     - 0
+     - 462,660 um2
+     - top_09_release_build_2

@@ -1,30 +1,30 @@
 name,figure,value
 cottontail,bench_frame_cycles,256
 cottontail,bench_frame_latency,17
-cottontail,cell_area_um2,457318
+cottontail,cell_area_um2,462656
 cottontail,core_area_um2,3.33562e+06
 cottontail,die_area_um2,3.3708e+06
 cottontail,excepted_endpoints,440
 cottontail,exceptions,12
-cottontail,hold_slack_ns,0.048239
+cottontail,hold_slack_ns,0.078206
 cottontail,max_delays_ns,62.5
 cottontail,period_ns,7.5
-cottontail,power_mw,20.0676
-cottontail,setup_slack_ns,-0.963394
+cottontail,power_mw,20.6968
+cottontail,setup_slack_ns,-0.034884
 cottontail,synth_cells,18589
 cottontail,timed_endpoints,13716
-cottontail,wire_length_um,2.0952e+06
+cottontail,wire_length_um,2.12471e+06
 tile,bench_frame_cycles,256
 tile,bench_frame_latency,17
-tile,cell_area_um2,120117
+tile,cell_area_um2,121333
 tile,core_area_um2,175489
 tile,die_area_um2,182710
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,0.028594
+tile,hold_slack_ns,0.031601
 tile,period_ns,7.5
-tile,power_mw,1.31949
-tile,setup_slack_ns,0.290528
+tile,power_mw,1.41243
+tile,setup_slack_ns,0.249201
 tile,synth_cells,8490
 tile,timed_endpoints,1820
-tile,wire_length_um,256914
+tile,wire_length_um,268931
