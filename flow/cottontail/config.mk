@@ -158,6 +158,13 @@ export ECO_DRIVER_CAP  = 0.25
 # nets that it routes again moved setup by up to 0.2 ns between its own
 # estimate and the next extraction (release layout, rounds 2 and 3).
 export ECO_SETUP_MARGIN = 0.15
+# Logic cells on paths still under that margin after the repair, whose
+# output edge is slower than ECO_STAGE_SLEW ns at the slow corner, get a
+# buffer beside them, since the resizer in the ECO only sizes cells and
+# the library's o21ai and a21oi stop at two drive strengths (release
+# build 2: an o21ai_1 at 0.89 ns and an a21oi_2 at 0.67 ns on the last
+# miss).
+export ECO_STAGE_SLEW = 0.5
 
 # The trial route of the placed top (top-grt) counts the crossings of the
 # SRAM rows in the weight block (um).

@@ -114,13 +114,18 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock leaves and drivers of long nets, judged on sign-off's extraction
-# (eco_fixes.tcl): a clock leaf's loads with slow edges in a second strip,
+# Clock buffers, clock leaves and drivers of long nets, judged on
+# sign-off's extraction (eco_fixes.tcl): a clock buffer legalized into
+# another strip than its driver and loads moves back, a clock leaf's loads with slow edges in a second strip,
 # or far from the leaf buffer, get a buffer of their own, port registers
 # far from their clock's mean arrival move to a leaf nearer it, and pins
 # over their limits, or logic-cell pins over the tighter ones given here,
 # are mended at their net's driver.
 eco_strip_bounds
+set moved [dict create]
+foreach inst [eco_clock_buffer_strips] {
+    dict set moved [$inst getName] 1
+}
 eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150
 eco_port_skew $::env(ECO_PORT_SKEW) 400
 eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8
@@ -139,33 +144,37 @@ global_route -start_incremental
 # rebuffer (RSZ-0075) and does not estimate what it changes, which the
 # second round's extraction then shows.
 #
-# When no net has new connections, only cells were sized up, and every net
-# keeps its extraction: estimate_parasitic_net crashed in such a round, in
-# est::computeAverageCutResistance (third round of release build 2, where
-# one buffer was sized up and none inserted), while the rounds that had
-# inserted buffers estimated their nets without fault. Otherwise every
-# changed net is estimated, as before.
+# When no net has new connections, cells were only sized up or moved, and
+# estimate_parasitic_net then crashed before the resizer had been started
+# (signal 11 in est::computeAverageCutResistance: third round of release
+# build 2, where one buffer was sized up and none inserted; a clock buffer
+# moved alone gave the same), since the estimator takes its block only
+# when the resizer starts. Such a round estimates its changed nets after
+# repair_design has started the resizer; the rounds that inserted buffers
+# estimated their nets at once without fault.
 set connected 0
+set changed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $start_terms $name] || [dict get $start_terms $name] ne [net_terms $net]} {
         set connected 1
-        break
     }
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+    lappend changed $net
 }
-set estimated 0
-if {$connected} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+proc estimate_changed {nets} {
+    foreach net $nets {
         est::estimate_parasitic_net [eco_sta_net $net]
-        incr estimated
     }
-    puts "eco: $estimated changed nets estimated from placement"
+    puts "eco: [llength $nets] changed nets estimated from placement"
+}
+if {$connected} {
+    estimate_changed $changed
+} elseif {[llength $changed] > 0} {
+    puts "eco: no net has new connections; the [llength $changed] nets of moved cells are estimated after repair_design"
 } else {
-    puts "eco: no net has new connections, so every net keeps its extraction"
+    puts "eco: no net has new connections or moved pins, so every net keeps its extraction"
 }
 summary edited
 report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -174,15 +183,34 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # Rebuffer chains are removed as in the tree stage.
 source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {!$connected && [llength $changed] > 0} {
+    estimate_changed $changed
+    summary moved
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 remove_chains
+
+# Slow stages that the resizer left on paths under the margin get a
+# buffer (eco_fixes.tcl); their nets are estimated, and the resizer then
+# sizes the new buffers.
+set stages [eco_buffer_slow_stages $::env(ECO_SETUP_MARGIN) $::env(ECO_STAGE_SLEW) sg13g2_buf_8]
+if {[llength $stages] > 0} {
+    foreach buffer $stages {
+        foreach pin {A X} {
+            est::estimate_parasitic_net [eco_sta_net [[$buffer findITerm $pin] getNet]]
+        }
+    }
+    summary stages
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    remove_chains
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_masters $name]
+    if {[dict exists $start_masters $name] && ![dict exists $moved $name]
         && [dict get $start_masters $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

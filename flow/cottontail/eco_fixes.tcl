@@ -1,10 +1,10 @@
 # ===========================================================================
-# eco_fixes.tcl  Clock-leaf and driver fixes of the ECO stage
+# eco_fixes.tcl  Clock-tree, driver and slow-stage fixes of the ECO stage
 # ===========================================================================
 #
 # Sourced by eco.tcl on the routed top, with sign-off's extraction read.
-# Each procedure returns the instances that it added or moved, so that the
-# ECO legalizes them and routes their nets again.
+# The ECO legalizes the cells that these procedures add, move or size, and
+# routes their nets again.
 
 # ===========================================================================
 # Strips
@@ -30,14 +30,18 @@ proc eco_strip_bounds {} {
     set ::eco_tile_top   $tile_top
 }
 
-proc eco_strip {inst} {
-    lassign [$inst getLocation] x y
+proc eco_strip_of_y {y} {
     if {$y >= $::eco_tile_top} {
         return north
     } elseif {$y >= $::eco_weight_top} {
         return tree
     }
     return south
+}
+
+proc eco_strip {inst} {
+    lassign [$inst getLocation] x y
+    return [eco_strip_of_y $y]
 }
 
 proc eco_distance {a b} {
@@ -209,6 +213,59 @@ proc eco_split_clock_leaves {buffer_cell slew_ns reach_um} {
     }
     puts "eco: [llength $added] clock buffers added for loads with slow clock edges"
     return $added
+}
+
+# Clock buffers that stand in another strip than their driver and all
+# of their loads move back into that strip, to the middle of the driver
+# and the loads. The tree builder places a buffer at the middle of its
+# loads, which can fall in the weight block, and the legalizer then puts
+# it in the nearest row, which can lie across the block: on release build
+# 2, clkbuf_3_7_0_clk_regs stood at y = 143.6 um in the south strip
+# between its driver and its one load at y = 404.5 um in the tree strip,
+# so the branch crossed the weight block twice (0.50 and 0.35 ns), and
+# u_accumulator/beat_valid[0] to [3] below it were clocked 0.742 ns after
+# the mean (sign-off's port skew). Returns the buffers that moved.
+proc eco_clock_buffer_strips {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![eco_is_buffer $inst]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+        set in [[$inst findITerm A] getNet]
+        if {$in eq "NULL"} continue
+        set driver [$in getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set home [eco_strip [$driver getInst]]
+        if {[eco_strip $inst] eq $home} continue
+        set loads [eco_loads $out]
+        if {[llength $loads] == 0} continue
+        set away 0
+        lassign [[$driver getInst] getLocation] sum_x sum_y
+        foreach term $loads {
+            if {[eco_strip [$term getInst]] ne $home} {
+                set away 1
+                break
+            }
+            lassign [[$term getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$away} continue
+        set n [expr {[llength $loads] + 1}]
+        set x [expr {round(double($sum_x) / $n)}]
+        set y [expr {round(double($sum_y) / $n)}]
+        lassign [$inst getLocation] old_x old_y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend moved $inst
+        puts [format "eco: clock buffer %s moved from the %s strip (%.1f, %.1f) to its driver's and loads' %s strip (%.1f, %.1f)" \
+            [$inst getName] [eco_strip_of_y $old_y] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+            $home [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts "eco: [llength $moved] clock buffers moved back into their driver's strip"
+    return $moved
 }
 
 # ===========================================================================
@@ -480,4 +537,68 @@ proc eco_sta_net {net} {
         }
     }
     return [sta::find_net [$net getName]]
+}
+
+# ===========================================================================
+# Slow stages of near-critical paths
+# ===========================================================================
+
+# Logic cells on paths under the setup margin at the slow corner whose
+# output edge is slower than the given slew get a buffer beside them,
+# which then drives the whole net. The resizer, which does not rebuffer in
+# the ECO (eco.tcl), can only size such a cell up, and the IHP library has
+# o21ai and a21oi in at most two drive strengths: on release build 2 the
+# last miss (-0.035 ns, u_tree/tree_sum[41]) went through an o21ai_1 with
+# a 0.89 ns edge on 58 fF and an a21oi_2 with 0.67 ns on 101 fF, which the
+# third round's repair had left. Registers, clock gates and buffers are
+# left to the resizer. Returns the buffers that were inserted.
+proc eco_buffer_slow_stages {margin_ns slew_ns buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin_ns \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    foreach path_end $paths {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            set master_name [$master getName]
+            if {[$master isBlock] || [eco_is_buffer $inst] || [eco_is_register $inst]
+                || [string match {*lgcp*} $master_name]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew <= $slew_ns} continue
+            set sta_net [$pin net]
+            set net [sta::sta_to_db_net $sta_net]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set nets [$net getName] [list $inst $sta_net $slew [get_property $path_end slack]]
+        }
+    }
+    set added {}
+    dict for {name entry} $nets {
+        lassign $entry inst sta_net slew slack
+        lassign [$inst getLocation] x y
+        set buffer_name "eco_stage_[file tail $::env(ECO_RESULTS)]_[llength $added]"
+        # insert_buffer crashes without a name (OpenROAD 26Q2)
+        insert_buffer -net $sta_net -buffer_cell $buffer_cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $buffer_name -net_name "${buffer_name}_net"
+        # The buffer takes a hierarchical prefix and a number.
+        set buffer NULL
+        foreach term [$net getITerms] {
+            if {[string match *$buffer_name* [[$term getInst] getName]]} {
+                set buffer [$term getInst]
+            }
+        }
+        if {$buffer eq "NULL"} {
+            error "eco_fixes: buffer $buffer_name on $name was not made"
+        }
+        lappend added $buffer
+        puts [format "eco: %s (%s) on a path at %.3f ns drives %s with a %.3f ns edge: %s beside it" \
+            [$inst getName] [[$inst getMaster] getName] $slack $name $slew [$buffer getName]]
+    }
+    puts "eco: [llength $added] slow stages of [llength $paths] paths under $margin_ns ns buffered"
+    return $added
 }

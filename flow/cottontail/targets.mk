@@ -74,12 +74,16 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# The routed top is repaired by ECO in up to three rounds, each in a flow
+# The routed top is repaired by ECO in up to five rounds, each in a flow
 # variant of its own and each reading sign-off's extraction of the layout
 # before it: a round can only estimate the nets that it routes again, and
 # the next one sees them extracted. A round whose input is clean by the
-# extraction writes it unchanged. The last round's 6_final files are the
-# top's final layout.
+# extraction writes it unchanged, which costs an extraction and a check.
+# Each round routes again about 2,800 nets at the SRAM pins (eco.tcl), and
+# that alone has moved setup by up to 0.2 ns and put an SRAM output 0.6 fF
+# over its limit (trial on the release layout), so a later round mends
+# what the route of the one before left. The last round's 6_final files
+# are the top's final layout.
 TOP_ECO_RESULTS   = $(TOP_WORK)/results/ihp-sg13g2/cottontail
 TOP_FINAL_VARIANT = eco
 TOP_FINAL         = $(TOP_ECO_RESULTS)/$(TOP_FINAL_VARIANT)
@@ -107,8 +111,14 @@ $(TOP_ECO_RESULTS)/eco1/6_final.odb: $(TOP_RESULTS)/6_final.odb
 $(TOP_ECO_RESULTS)/eco2/6_final.odb: $(TOP_ECO_RESULTS)/eco1/6_final.odb
 	$(call TOP_ECO_ROUND,eco2,eco1)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_ECO_RESULTS)/eco2/6_final.odb
-	$(call TOP_ECO_ROUND,$(TOP_FINAL_VARIANT),eco2)
+$(TOP_ECO_RESULTS)/eco3/6_final.odb: $(TOP_ECO_RESULTS)/eco2/6_final.odb
+	$(call TOP_ECO_ROUND,eco3,eco2)
+
+$(TOP_ECO_RESULTS)/eco4/6_final.odb: $(TOP_ECO_RESULTS)/eco3/6_final.odb
+	$(call TOP_ECO_ROUND,eco4,eco3)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO_RESULTS)/eco4/6_final.odb
+	$(call TOP_ECO_ROUND,$(TOP_FINAL_VARIANT),eco4)
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
 
 top-scan: top-eco
