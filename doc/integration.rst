@@ -287,11 +287,15 @@ there, so the notch is a keep-out of the block on every layer, with the
 exceptions below. The LEF cuts every obstruction around the notch and gives
 the outline as an L-shaped OVERLAP polygon.
 
-Two details of the GDS of the release build must be allowed for. Its
-prBoundary is the whole 3,180 x 1,060 um rectangle, notch included. NWell
-and pSD of the cells in the last column reach up to 0.24 um into the notch
-along x = 2,544 um, so the chip's shapes in the notch must keep the kit's
-well and implant spacing from that edge.
+The hand-off GDS gives the L as its prBoundary (boundary purpose); the
+flow's own GDS, which sign-off reads, carries the whole 3,180 x 1,060 um
+rectangle, and ``make handoff`` replaces it (``scripts/handoff_gds.py``,
+which fails if any shape of the block reaches into the notch beyond the
+overhang below, or if the copy differs from the flow's GDS in anything
+but the boundary). NWell and pSD of the cells in the last column reach up
+to 0.24 um (pSD 0.07 um) into the notch along x = 2,544 um, so the
+chip's shapes in the notch must keep the kit's well and implant spacing
+from that edge.
 
 The pixel pins lie on the north edge near the centre. The coefficient,
 register, clock, reset and scan pins lie on the south edge west of the

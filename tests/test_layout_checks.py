@@ -22,6 +22,7 @@ TOP_DB = os.environ.get("LAYOUT_TOP_DB",
 
 sys.path.insert(0, SCRIPTS)
 import check_gds_layers  # noqa: E402
+import handoff_gds  # noqa: E402
 
 
 # The flags of an outer make are not passed on to the cases.
@@ -104,6 +105,79 @@ class GdsLayers(unittest.TestCase):
     def test_tile_final_passes(self):
         code, output = self.check(os.path.join(TILE, "6_final.gds"))
         self.assertEqual(code, 0, output)
+
+
+# ===========================================================================
+# Hand-off GDS of the L
+# ===========================================================================
+
+class HandoffGds(unittest.TestCase):
+    """A 100 x 60 um block with a 30 x 20 um notch in its south-east corner"""
+
+    NOTCH = ["70", "0", "100", "20"]
+
+    @classmethod
+    def setUpClass(cls):
+        os.makedirs(WORK, exist_ok=True)
+        names = check_gds_layers.read_layer_names(check_gds_layers.LAYER_MAP)
+        cls.metal1 = min(check_gds_layers.layer_numbers(names, "Metal1"))
+        cls.nwell = min(check_gds_layers.layer_numbers(names, "NWell"))
+
+    def write(self, name, boundary=True, shapes=()):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("block")
+        if boundary:
+            top.shapes(layout.layer(*handoff_gds.BOUNDARY)).insert(db.Box(0, 0, 100000, 60000))
+        child = layout.create_cell("cell")
+        child.shapes(layout.layer(self.metal1, 0)).insert(db.Box(0, 0, 2000, 2000))
+        top.insert(db.CellInstArray(child.cell_index(), db.Trans(db.Vector(10000, 10000))))
+        for layer, box in shapes:
+            top.shapes(layout.layer(layer, 0)).insert(box)
+        path = os.path.join(WORK, name)
+        layout.write(path)
+        return path
+
+    def convert(self, path, notch=None):
+        return run([sys.executable, os.path.join(SCRIPTS, "handoff_gds.py"), path, path + ".handoff.gds",
+                    "--notch", *(notch or self.NOTCH)])
+
+    def test_clean_gives_the_l(self):
+        path = self.write("handoff_clean.gds", shapes=[(self.nwell, db.Box(60000, 0, 70200, 30000))])
+        code, output = self.convert(path)
+        self.assertEqual(code, 0, output)
+        layout = db.Layout()
+        layout.read(path + ".handoff.gds")
+        shapes = list(layout.top_cell().shapes(layout.find_layer(*handoff_gds.BOUNDARY)).each())
+        self.assertEqual(len(shapes), 1)
+        expected = db.Region(db.Box(0, 0, 100000, 60000)) - db.Region(db.Box(70000, 0, 100000, 20000))
+        self.assertTrue((db.Region(shapes[0].polygon) ^ expected).is_empty(), str(shapes[0]))
+
+    def test_metal_in_notch_fails(self):
+        path = self.write("handoff_metal.gds", shapes=[(self.metal1, db.Box(80000, 5000, 81000, 6000))])
+        code, output = self.convert(path)
+        self.assertNotEqual(code, 0, output)
+        self.assertTrue(lines(output, "FAIL  1 shapes reach into the notch"), output)
+
+    def test_wide_well_overhang_fails(self):
+        path = self.write("handoff_well.gds", shapes=[(self.nwell, db.Box(60000, 0, 70500, 30000))])
+        code, output = self.convert(path)
+        self.assertNotEqual(code, 0, output)
+
+    def test_missing_boundary_fails(self):
+        code, output = self.convert(self.write("handoff_no_boundary.gds", boundary=False))
+        self.assertNotEqual(code, 0, output)
+        self.assertTrue(lines(output, "FAIL  the top cell block has 0 boundary shapes"), output)
+
+    def test_notch_off_the_corner_fails(self):
+        code, output = self.convert(self.write("handoff_middle.gds"), ["40", "0", "60", "20"])
+        self.assertNotEqual(code, 0, output)
+
+    def test_other_change_is_seen(self):
+        path = self.write("handoff_base.gds")
+        other = self.write("handoff_other.gds", shapes=[(self.metal1, db.Box(0, 40000, 1000, 41000))])
+        self.assertTrue(handoff_gds.same_but_boundary(path, path))
+        self.assertFalse(handoff_gds.same_but_boundary(path, other))
 
 
 # ===========================================================================

@@ -131,7 +131,8 @@ top-scan: top-eco
 
 # One session a corner, so that each Liberty view has its own
 # clock-to-output. The abstract cuts its obstructions around the notch and
-# leaves TopMetal2 to the chip (specification, supply grid).
+# leaves TopMetal2 to the chip (specification, supply grid), and the GDS's
+# placement boundary is the L (handoff_gds.py).
 TOP_HANDOFF ?= $(TOP_ROOT)/build/handoff
 TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
                VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
@@ -146,7 +147,9 @@ top-views: top-eco
 	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2 VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
 	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0 \
 	    VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
+	$(PYTHON) $(TOP_ROOT)/scripts/handoff_gds.py $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/6_final.gds \
+	    --notch $(TOP_NOTCH)
+	cp $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
 	cp $(TOP_ROOT)/constraints/cottontail.sdc $(TOP_ROOT)/constraints/cottontail_func.sdc \
 	    $(TOP_ROOT)/constraints/cottontail_shift.sdc $(TOP_HANDOFF)/
 	cd $(TOP_HANDOFF) && sha1sum * > SHA1SUMS
