@@ -137,9 +137,9 @@ CI_OUT     = $(CURDIR)/build/ci
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.odb
 TOP_SYNTH   = $(CURDIR)/build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-reset
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-reset ci-handoff-gds
 
-ci: ci-model ci-function ci-reset ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-reset ci-flow ci-early ci-floorplan ci-handoff-gds
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -167,6 +167,10 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory tile-check
 	$(MAKE) --no-print-directory test-floorplan-check
+
+# The hand-off GDS's boundary on made-up layouts, good and bad
+ci-handoff-gds:
+	$(PYTHON) -m unittest -v tests.test_layout_checks.HandoffGds
 
 # ===========================================================================
 # Tests and clean-up
