@@ -125,6 +125,7 @@ signoff: signoff-build
 # Views for chip integration
 handoff: top-views
 	cp -r $(TILE_VIEW_DIR) $(TOP_HANDOFF)/tile
+	cp $(TILE_RESULTS)/6_final.gds $(TOP_HANDOFF)/tile/tile.gds
 	cp doc/specification.rst doc/interface.rst doc/integration.rst $(TOP_HANDOFF)/
 	cp -r model $(TOP_HANDOFF)/model
 	cd $(TOP_HANDOFF) && find . -type f ! -name SHA1SUMS | sort | xargs sha1sum > SHA1SUMS

@@ -23,7 +23,8 @@ LEF                        abstract with supply pins and an L-shaped outline
 gate netlist and SPEF      final netlist and its extracted parasitics
 Liberty, slow and fast     timing model of the top at each corner
 SDC                        the block's constraints in func and shift mode
-tile views                 LEF and Liberty of ``tile``
+tile views                 LEF, Liberty (slow, fast, typical) and GDS of
+                           ``tile``
 reference model            ``model/cottontail_model.py`` and its vectors
 ========================== ===================================================
 
