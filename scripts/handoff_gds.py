@@ -113,7 +113,10 @@ def handoff_gds(source, target, notch_um):
         raise HandoffError(f"the boundary without the notch is {len(polygons)} polygons, not one")
     top.shapes(index).erase(shape)
     top.shapes(index).insert(polygons[0])
-    layout.write(target)
+    # Without the writer's time stamps the copy repeats byte for byte.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
 
     if not same_but_boundary(source, target):
         raise HandoffError(f"{target} differs from {source} in more than the boundary")
