@@ -29,12 +29,10 @@ reference model            ``model/cottontail_model.py`` and its vectors
 ========================== ===================================================
 
 Every figure below names the run that made it. Most are from release build
-2 (tile run 7, top run 24), whose top final layout is the third ECO
-round's, and the others name their own run. Figures from the flow's
-extraction or from the abstract views are estimates and are marked so.
-Release build 2 did not pass sign-off (setup -0.035 ns on one endpoint at
-the slow corner, and port skew 0.742 ns on four registers against 0.5 ns),
-so its timing figures describe that layout only.
+3 (tile run 8, top run 25, commit 025ad55), whose top final layout is the
+fourth ECO round's, and the others name their own run. Release build 3
+gave SIGNOFF PASS at both levels. Figures from the flow's extraction or
+from the abstract views are estimates and are marked so.
 
 2 Clocks
 ========
@@ -66,47 +64,49 @@ edge, ``aclk`` at x = 1,588.22 um and ``clk`` at x = 1,590.14 um.
 -------------------
 
 The table below gives the clock arrivals at the block's registers in the
-final layout of release build 2, with the sg13g2_buf_4 driver of the
+final layout of release build 3, with the sg13g2_buf_4 driver of the
 constraints at each clock pin and 5% derates. They come from the project's
 clock tree report on the flow's extraction, so they are estimates. The
 port budgets of section 3 count from the register nearest the mean
-arrival, which the sign-off run of release build 2 takes on its own
-extraction at 2.911 ns (``clk``) and 3.150 ns (``aclk``) at the slow
-corner and 1.262 and 1.296 ns at the fast corner.
+arrival, which the sign-off run of release build 3 takes on its own
+extraction at 2.896 ns (``clk``) and 3.134 ns (``aclk``) at the slow
+corner and 1.256 and 1.297 ns at the fast corner.
 
 ================================== ========================= =========================
 sinks                              slow, max rise            fast, min rise
 ================================== ========================= =========================
-``clk`` registers (2,518)          2.696 to 4.158 ns,        1.114 to 1.947 ns,
-                                   mean 2.979 ns             mean 1.230 ns
-``aclk`` registers (164)           3.191 to 3.287 ns,        1.230 to 1.271 ns,
-                                   mean 3.252 ns             mean 1.257 ns
-``aclk`` mean against ``clk`` mean +0.273 ns                 +0.026 ns
-SRAM clock pins (8)                2.149 to 2.252 ns         0.891 to 0.964 ns
-tile clock pins (4)                1.676 to 1.743 ns         0.701 to 0.741 ns
+``clk`` registers (2,518)          2.684 to 3.743 ns,        1.109 to 1.665 ns,
+                                   mean 2.965 ns             mean 1.225 ns
+``aclk`` registers (164)           3.175 to 3.272 ns,        1.224 to 1.266 ns,
+                                   mean 3.236 ns             mean 1.251 ns
+``aclk`` mean against ``clk`` mean +0.271 ns                 +0.026 ns
+SRAM clock pins (8)                2.139 to 2.254 ns         0.888 to 0.973 ns
+tile clock pins (4)                1.669 to 1.735 ns         0.699 to 0.738 ns
 ================================== ========================= =========================
 
-The ``aclk`` registers see their clock 0.273 ns after the ``clk``
+The ``aclk`` registers see their clock 0.271 ns after the ``clk``
 registers at the slow corner, although the ``aclk`` tree is meant to be
 balanced to them (Cottontail-CMP block specification, section 12). With
 ``aclk`` up to 0.2 ns late at its pin as well, the two arrive up to about
 0.5 ns apart.
 
 The Liberty views carry the clock tree paths in the table below (rise,
-release build 2). They are taken on the flow's extraction with an ideal
-edge at each pin and without derates, and without the driving cell of
-either clock pin, so they are estimates and differ from the figures above.
-For ``clk`` the minimum lies near the SRAM clock pins' arrival, not the
-registers', so it is not the registers' insertion delay. A chip tool that
-takes the insertion delay from the Liberty views must be given the
-register arrivals instead.
+release build 3), as OpenROAD's write_timing_model gives them. They are
+taken on the flow's extraction with an ideal edge at each pin and without
+derates, and without the driving cell of either clock pin, so they are
+estimates and differ from the figures above. They are not the extremes of
+the register arrivals: for ``clk`` the minimum lies near the SRAM clock
+pins' arrival, and at the fast corner the maximum (0.923 ns) lies below
+the minimum (1.066 ns). They were left as the tool wrote them. A chip tool
+that takes the insertion delay from the Liberty views must be given the
+register arrivals of the table above instead.
 
 ========= ============= ============= ============= ============= ===========
 pin       slow min      slow max      fast min      fast max      pin cap,
                                                                   slow
 ========= ============= ============= ============= ============= ===========
-``clk``   2.244 ns      3.605 ns      1.068 ns      1.937 ns      0.212 pF
-``aclk``  2.985 ns      3.077 ns      1.276 ns      1.320 ns      0.018 pF
+``clk``   2.241 ns      3.219 ns      1.066 ns      0.923 ns      0.205 pF
+``aclk``  2.969 ns      3.061 ns      1.270 ns      1.313 ns      0.019 pF
 ========= ============= ============= ============= ============= ===========
 
 3 Port budgets
@@ -209,11 +209,11 @@ simulation starts in shift mode.
 
 Every flop of the block is a scan flop, and no chain mixes the two clocks.
 The chains shift at 40 ns with both clocks in phase. The table below gives
-their lengths in release build 2. The top's chains are those of the scan
+their lengths in release build 3. The top's chains are those of the scan
 trace of its final layout, and the tile's chains were traced in the final
 netlists of the top and the tile by the chain trace of the scan shift
 simulation, which agrees on the top's chains. The scan shift simulation
-passed on the final netlists of both levels of release build 2.
+passed on the final netlists of both levels of release build 3.
 
 ========= ======== ========================= =================================
 chain     clock    flops                     contents
@@ -237,8 +237,7 @@ The longest chain is 420 flops.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south.
-The table below gives them from the LEF of the first release build (top
-run 23); the supply grid's script has not changed since.
+The table below gives them from the hand-off LEF of release build 3.
 
 ====== ========== ======= ======== ============== ===============================
 net    layer      width   pitch    first strap    straps
@@ -250,8 +249,8 @@ VSS    TopMetal1  4 um    50.4 um  x = 10.88 um   51 west of the notch, 12 above
                                                   it
 ====== ========== ======= ======== ============== ===============================
 
-TopMetal2 holds no shape of the block (checked on the GDS of the release
-build), and the chip's own TopMetal2 grid crosses the straps and feeds them
+TopMetal2 holds no shape of the block (checked on the GDS of release
+build 3), and the chip's own TopMetal2 grid crosses the straps and feeds them
 through TopVia2. The kit's rule TM2.bR requires 5.0 um between TopMetal2
 lines where one of them is wider than 5.0 um and they run in parallel for
 more than 50 um. TM2.bR is a recommended rule, which the kit's deck checks
@@ -269,13 +268,13 @@ analysis puts ideal supplies on every TopMetal1 strap, so the 3% counts
 from the straps, and the specification leaves no share to the chip's grid.
 Any drop in the chip's grid above the straps comes on top of the figures
 in the table below, which the IR split check gave on the sign-off runs of
-the release build at the typical corner (1.20 V).
+release build 3 at the typical corner (1.20 V).
 
 ====== ========== ========== ========== ==========
 rail   tile       top        total      limit
 ====== ========== ========== ========== ==========
 VDD    0.044%     0.059%     0.103%     3.0%
-VSS    0.032%     0.049%     0.081%     3.0%
+VSS    0.032%     0.050%     0.082%     3.0%
 ====== ========== ========== ========== ==========
 
 7 Outline and notch
