@@ -292,3 +292,23 @@ with the record that describes it.
      - 0
      - 462,660 um2
      - top_09_release_build_2
+   * - tile 8
+     - 025ad55, make signoff
+     - GDS, sign-off
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_10_release_build_3
+   * - top 25
+     - 025ad55, make signoff
+     - GDS, five ECO rounds (the fifth clean), sign-off
+     - +0.014
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 463,136 um2
+     - top_10_release_build_3
