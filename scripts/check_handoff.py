@@ -17,7 +17,7 @@ TOLERANCE_NS    = 0.020
 TOLERANCE_RATIO = 0.05
 
 GROUPS = ("pixel_", "coef_", "s_axi_")
-KINDS  = ("setup", "hold", "clock_out_max", "clock_out_min")
+KINDS  = ("setup", "hold", "clock_out_max", "clock_out_min", "clock_tree_min", "clock_tree_max")
 BOUNDS = ("clock", "path_delay")
 
 
@@ -193,6 +193,21 @@ def liberty_arcs(path, loads):
             if timing_type not in KNOWN_TYPES:
                 raise CheckError(f"pin {name}: unknown timing_type {timing_type}")
             related = timing.attributes.get("related_pin")
+            if timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+                # A clock pin's insertion delay: the earliest and the latest
+                # arrival at the block's own flip-flops.
+                if ports[name] != "clock":
+                    raise CheckError(f"pin {name}: {timing_type} on a pin that is not a clock")
+                kind = "clock_tree_min" if timing_type == "min_clock_tree_path" else "clock_tree_max"
+                tables = {group.kind: group for group in timing.groups}
+                if "cell_rise" not in tables or "cell_fall" not in tables:
+                    raise CheckError(f"pin {name}: {timing_type} without cell_rise and cell_fall")
+                key = (kind, name, name)
+                if key in arcs:
+                    raise CheckError(f"pin {name}: two {timing_type} arcs")
+                arcs[key] = tuple(table_value(tables[table], templates, None)[0]
+                                  for table in ("cell_rise", "cell_fall"))
+                continue
             if timing_type in ("setup_rising", "hold_rising"):
                 kinds = ["setup" if timing_type == "setup_rising" else "hold"]
                 names = ("rise_constraint", "fall_constraint")

@@ -153,18 +153,21 @@ test-layout-checks:
 	LAYOUT_TOP_DB=$(CHECK_TEST_TOP_DB) $(CHECK_PYTHON) $(CHECK_ROOT)/tests/test_layout_checks.py
 
 # Each broken copy of the views must fail at every corner with its own
-# failure: coef_valid's clock-to-output made late, and a setup arc put back
-# on the asynchronous rst_n.
+# failure: coef_valid's clock-to-output made late, a setup arc put back on
+# the asynchronous rst_n, and clk's latest clock tree path made late.
 CHECK_HANDOFF_SHIFTED = $(CHECK_WORK)/handoff_shifted
 CHECK_HANDOFF_ASYNC_CASE = $(CHECK_WORK)/handoff_async_setup
+CHECK_HANDOFF_TREE_CASE = $(CHECK_WORK)/handoff_clock_tree
 
 test-handoff-check: check-handoff-reference
-	mkdir -p $(CHECK_HANDOFF_SHIFTED) $(CHECK_HANDOFF_ASYNC_CASE)
+	mkdir -p $(CHECK_HANDOFF_SHIFTED) $(CHECK_HANDOFF_ASYNC_CASE) $(CHECK_HANDOFF_TREE_CASE)
 	for corner in $(CHECK_HANDOFF_CORNERS); do \
 	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_shifted.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
 	        > $(CHECK_HANDOFF_SHIFTED)/cottontail_$$corner.lib || exit 1; \
 	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_async_setup.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
 	        > $(CHECK_HANDOFF_ASYNC_CASE)/cottontail_$$corner.lib || exit 1; \
+	    awk -f $(CHECK_ROOT)/tests/cases/handoff_lib_clock_tree.awk $(CHECK_HANDOFF)/cottontail_$$corner.lib \
+	        > $(CHECK_HANDOFF_TREE_CASE)/cottontail_$$corner.lib || exit 1; \
 	done
 	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
 	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_SHIFTED)) > $(CHECK_WORK)/handoff_shifted.log 2>&1
@@ -172,10 +175,15 @@ test-handoff-check: check-handoff-reference
 	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
 	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_ASYNC_CASE)) > $(CHECK_WORK)/handoff_async_setup.log 2>&1
 	cat $(CHECK_WORK)/handoff_async_setup.log
+	! $(CHECK_PYTHON) $(CHECK_HANDOFF_SCRIPT) --asynchronous "$(CHECK_HANDOFF_ASYNC)" \
+	    $(call CHECK_HANDOFF_TABLES,$(CHECK_HANDOFF_TREE_CASE)) > $(CHECK_WORK)/handoff_clock_tree.log 2>&1
+	cat $(CHECK_WORK)/handoff_clock_tree.log
 	for corner in $(CHECK_HANDOFF_CORNERS); do \
 	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_shifted.log \
 	        | grep -q "FAIL clock_out_max coef_valid rise from clk" || exit 1; \
 	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_async_setup.log \
 	        | grep -q "FAIL setup rst_n from clk: Liberty arc on an asynchronous input" || exit 1; \
+	    sed -n "/^Corner $$corner: [0-9]/,/^Corner $$corner: FAIL/p" $(CHECK_WORK)/handoff_clock_tree.log \
+	        | grep -q "FAIL clock_tree_max clk rise from clk" || exit 1; \
 	done
-	@echo "test-handoff-check: the shifted coef_valid and the setup arc on rst_n fail at every corner"
+	@echo "test-handoff-check: the shifted coef_valid, the setup arc on rst_n and the late clock tree path fail at every corner"

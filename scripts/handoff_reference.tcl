@@ -89,6 +89,22 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # ===========================================================================
+# Clock tree paths
+# ===========================================================================
+
+# The views give each clock pin the earliest and latest arrival at the
+# top's own flip-flops, taken with the constraints' derates as the views
+# are written, so they are measured here before the derates come off.
+source [file join [file dirname [info script]] .. flow scripts register_clock_arrivals.tcl]
+set clock_tree_lines {}
+foreach clock [all_clocks] {
+    set clock_pin [get_full_name [lindex [$clock sources] 0]]
+    lassign [register_clock_arrivals $clock] min_rise min_fall max_rise max_fall count
+    lappend clock_tree_lines [format "clock_tree_min %s %s %.5f %.5f clock" $clock_pin $clock_pin $min_rise $min_fall]
+    lappend clock_tree_lines [format "clock_tree_max %s %s %.5f %.5f clock" $clock_pin $clock_pin $max_rise $max_fall]
+}
+
+# ===========================================================================
 # Arc conditions
 # ===========================================================================
 
@@ -171,6 +187,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         puts $stream "supply [$bterm getName]"
     }
+}
+
+foreach line $clock_tree_lines {
+    puts $stream $line
 }
 
 foreach port $data_outputs {

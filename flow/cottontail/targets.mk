@@ -138,15 +138,17 @@ TOP_VIEW     = $(TOP_FINAL_RUN) RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/views.tcl \
                VIEWS_DIR=$(TOP_HANDOFF) VIEWS_NAME=cottontail
 
 # The resets are asynchronous at the chip and resampled inside, so their
-# setup arcs come out of the views (views.tcl).
+# setup arcs come out of the views, and the clock pins' tree paths are the
+# extremes of the arrivals at the top's own flip-flops (views.tcl).
 TOP_ASYNC_INPUTS = rst_n aresetn
 
 top-views: top-eco
 	rm -rf $(TOP_HANDOFF)
 	$(TOP_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow VIEWS_LEF=1 \
-	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2 VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
+	    VIEWS_NOTCH="$(TOP_NOTCH)" VIEWS_FREE_LAYERS=TopMetal2 VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)" \
+	    VIEWS_CLOCK_TREE=registers
 	$(TOP_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast VIEWS_LEF=0 \
-	    VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"
+	    VIEWS_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)" VIEWS_CLOCK_TREE=registers
 	$(PYTHON) $(TOP_ROOT)/scripts/handoff_gds.py $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/6_final.gds \
 	    --notch $(TOP_NOTCH)
 	cp $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/

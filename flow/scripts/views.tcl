@@ -70,12 +70,7 @@ set name $::env(VIEWS_NAME)
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner \
     $views/${name}_$view_corner.lib
 
-# Asynchronous inputs
-# Each input named in VIEWS_ASYNC_INPUTS is resampled inside the block, and
-# the block's SDC bounds its paths by set_max_delay without clock latency.
-# write_timing_model still gives it a setup arc against the clock, which
-# counts the latency that the bound refuses, so that arc is taken out; the
-# bound is stated in the integration notes. Hold arcs stay.
+# A Liberty group from its opening brace to the matching close
 proc views_group_end {text start} {
     set depth 0
     set length [string length $text]
@@ -92,6 +87,89 @@ proc views_group_end {text start} {
     }
     error "views: unbalanced group in the Liberty view"
 }
+
+# Clock tree paths
+# write_timing_model's min and max clock tree paths are not the extremes of
+# the arrivals at the block's registers: on the top of release build 3,
+# clk's max_clock_tree_path at the fast corner (0.923 ns) lay below its
+# min_clock_tree_path (1.066 ns), and the minimum lay near the SRAM clock
+# pins. With VIEWS_CLOCK_TREE = registers, each clock pin's two paths are
+# replaced by the earliest and the latest arrival at the clock pins of the
+# block's own flip-flops in this session (register_clock_arrivals.tcl), so
+# that a chip tool reads the registers' insertion delay from them.
+proc views_replace_value {group table value} {
+    set pattern [format {(%s\(scalar\)\s*\{\s*values\(")[^"]*("\))} $table]
+    set replacement "\\1[format %.5f $value]\\2"
+    if {[regsub -all $pattern $group $replacement group] != 1} {
+        error "views: a clock tree path has no single $table value"
+    }
+    return $group
+}
+
+if {[info exists ::env(VIEWS_CLOCK_TREE)] && $::env(VIEWS_CLOCK_TREE) ne ""} {
+    if {$::env(VIEWS_CLOCK_TREE) ne "registers"} {
+        error "views: VIEWS_CLOCK_TREE is $::env(VIEWS_CLOCK_TREE), not registers"
+    }
+    source [file join [file dirname [info script]] register_clock_arrivals.tcl]
+    set lib_file $views/${name}_$view_corner.lib
+    set stream [open $lib_file r]
+    set text [read $stream]
+    close $stream
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [$clock sources] 0]]
+        if {$port ni $clock_ports} {
+            error "views: clock [get_name $clock] is not on a clock port"
+        }
+        lassign [register_clock_arrivals $clock] min_rise min_fall max_rise max_fall count
+        set pin_start [string first "pin(\"$port\")" $text]
+        if {$pin_start < 0} {
+            error "views: the Liberty view has no pin $port"
+        }
+        set pin_open [string first "\{" $text $pin_start]
+        set pin_end [views_group_end $text $pin_open]
+        set body [string range $text $pin_open $pin_end]
+        set replaced {}
+        set cursor 0
+        set kept ""
+        while {[set at [string first "timing()" $body $cursor]] >= 0} {
+            set open [string first "\{" $body $at]
+            set close [views_group_end $body $open]
+            set group [string range $body $at $close]
+            if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $group -> which]} {
+                if {![regexp {timing_sense\s*:\s*positive_unate\s*;} $group]} {
+                    error "views: the $which clock tree path of $port is not positive unate"
+                }
+                if {$which eq "min"} {
+                    set group [views_replace_value $group cell_rise $min_rise]
+                    set group [views_replace_value $group cell_fall $min_fall]
+                } else {
+                    set group [views_replace_value $group cell_rise $max_rise]
+                    set group [views_replace_value $group cell_fall $max_fall]
+                }
+                lappend replaced $which
+            }
+            append kept [string range $body $cursor [expr {$at - 1}]] $group
+            set cursor [expr {$close + 1}]
+        }
+        append kept [string range $body $cursor end]
+        if {[lsort $replaced] ne {max min}} {
+            error "views: pin $port has clock tree paths {$replaced}, not one min and one max"
+        }
+        set text "[string range $text 0 [expr {$pin_open - 1}]]$kept[string range $text [expr {$pin_end + 1}] end]"
+        puts [format "views: clock tree paths of %s from %d registers: min %.3f/%.3f ns, max %.3f/%.3f ns (rise/fall)" \
+            $port $count $min_rise $min_fall $max_rise $max_fall]
+    }
+    set stream [open $lib_file w]
+    puts -nonewline $stream $text
+    close $stream
+}
+
+# Asynchronous inputs
+# Each input named in VIEWS_ASYNC_INPUTS is resampled inside the block, and
+# the block's SDC bounds its paths by set_max_delay without clock latency.
+# write_timing_model still gives it a setup arc against the clock, which
+# counts the latency that the bound refuses, so that arc is taken out; the
+# bound is stated in the integration notes. Hold arcs stay.
 
 if {[info exists ::env(VIEWS_ASYNC_INPUTS)] && $::env(VIEWS_ASYNC_INPUTS) ne ""} {
     set lib_file $views/${name}_$view_corner.lib
