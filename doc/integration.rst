@@ -90,23 +90,30 @@ balanced to them (Cottontail-CMP block specification, section 12). With
 ``aclk`` up to 0.2 ns late at its pin as well, the two arrive up to about
 0.5 ns apart.
 
-The Liberty views carry the clock tree paths in the table below (rise,
-release build 3), as OpenROAD's write_timing_model gives them. They are
-taken on the flow's extraction with an ideal edge at each pin and without
-derates, and without the driving cell of either clock pin, so they are
-estimates and differ from the figures above. They are not the extremes of
-the register arrivals: for ``clk`` the minimum lies near the SRAM clock
-pins' arrival, and at the fast corner the maximum (0.923 ns) lies below
-the minimum (1.066 ns). They were left as the tool wrote them. A chip tool
-that takes the insertion delay from the Liberty views must be given the
-register arrivals of the table above instead.
+The Liberty views give each clock pin's min_clock_tree_path and
+max_clock_tree_path as the earliest and the latest arrival at the top's
+own flip-flops (``views.tcl`` with ``VIEWS_CLOCK_TREE = registers``),
+taken in the session that writes each view: an ideal edge at each pin,
+without the driving cell of either clock pin, with the constraints' 5%
+derates, on the flow's extraction (the minimum with the early derate,
+the maximum with the late one). They are therefore estimates, and differ
+from the table above, which counts the clock pin's driver and gives late
+arrivals throughout. The SRAM clock pins, which
+are clocked early on purpose, are left out, and so are the tiles'
+flip-flops, which lie behind the tiles' own views. OpenROAD's
+write_timing_model had written other values (for ``clk`` at the fast
+corner a maximum of 0.923 ns below a minimum of 1.066 ns, and a minimum
+near the SRAM clock pins), which the view script replaces. ``make
+check-handoff`` compares them with the routed top's own arrivals, measured
+again in a session of its own. The table below gives the rise values of
+release build 3.
 
 ========= ============= ============= ============= ============= ===========
 pin       slow min      slow max      fast min      fast max      pin cap,
                                                                   slow
 ========= ============= ============= ============= ============= ===========
-``clk``   2.241 ns      3.219 ns      1.066 ns      0.923 ns      0.205 pF
-``aclk``  2.969 ns      3.061 ns      1.270 ns      1.313 ns      0.019 pF
+``clk``   2.129 ns      3.380 ns      1.013 ns      1.726 ns      0.205 pF
+``aclk``  2.820 ns      3.214 ns      1.206 ns      1.379 ns      0.019 pF
 ========= ============= ============= ============= ============= ===========
 
 3 Port budgets
