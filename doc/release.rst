@@ -17,12 +17,14 @@ signoff), tile run 8 and top run 25.
   both levels to GDS, ran the top's five ECO rounds, ran sign-off of both
   levels with ``--record`` and every project check, and ended with exit
   status 0 after 2 h 12 min 53 s. Nothing was run again by hand.
-- The hand-off was built afterwards in the same folder at commit a5df454,
+- The hand-off was built afterwards in the same folder at commit 42834b2,
   which differs from 025ad55 in the hand-off GDS's boundary
-  (``scripts/handoff_gds.py``), the tile's GDS in the hand-off folder, a
-  CI step and documents. No flow stage before the views ran again. The
-  release commit differs from a5df454 in the README, this note and the run
-  records only.
+  (``scripts/handoff_gds.py``), the Liberty views' clock tree paths and
+  their check (``views.tcl``, ``check_handoff.py``), the tile's GDS in
+  the hand-off folder, a CI step and documents. No flow stage before the
+  views ran again, and the sign-off runs do not read the top's views. The
+  release commit differs from 42834b2 in the README, this note and the
+  run records only.
 
 2 Verdicts
 ==========
@@ -49,10 +51,12 @@ and GDS; the specification, interface, integration notes and the model.
 ``make check-handoff`` passed at both corners: every pixel, coefficient
 and register port of the hand-off Liberty lies within its tolerance of the
 routed top's own timing (worst +24.3 ps of 194 ps allowed, slow corner;
-+7.6 ps of 82 ps, fast corner), and the two asynchronous resets carry no
++7.6 ps of 82 ps, fast corner), the clock pins' tree paths equal the
+routed top's register arrivals, and the two asynchronous resets carry no
 setup arc and have only bounded paths on the top. ``make
 test-handoff-check`` saw the check fail at both corners on a copy with a
-late ``coef_valid`` and on a copy with a setup arc put back on ``rst_n``.
+late ``coef_valid``, on a copy with a setup arc put back on ``rst_n`` and
+on a copy with a late ``clk`` max_clock_tree_path.
 
 3 Pending
 =========
@@ -64,10 +68,10 @@ late ``coef_valid`` and on a copy with a setup arc put back on ``rst_n``.
 
 - Setup closes with 14 ps at the slow corner, and the tile's pixel inputs
   keep 20 ps of their 2.5 ns budget in the flat timing.
-- The Liberty views' clock tree paths are write_timing_model's and are not
-  the register arrivals' extremes (at the fast corner the ``clk`` maximum,
-  0.923 ns, lies below the minimum, 1.066 ns); the integration notes,
-  section 2, give the register arrivals to use.
+- The Liberty views' clock tree paths are the earliest and latest arrival
+  at the top's own flip-flops, which the view script puts in place of
+  write_timing_model's values; SRAM clock pins and the tiles' flip-flops
+  are not counted (integration notes, section 2).
 - ``aclk`` reaches its registers 0.271 ns after ``clk`` at the slow corner
   (estimate).
 - NWell and pSD of the last cell column reach up to 0.24 um into the

@@ -179,25 +179,24 @@ the ``clk`` registers at 2.684 to 3.743 ns (mean 2.965 ns) and the
 
 On this build: ``signoff run --release`` gave SIGNOFF PASS for the tile
 (28 checks, the record included) and SIGNOFF PASS for the top (31
-checks, the record included). The clone was then moved to a5df454, whose
-changes against 025ad55 are the hand-off GDS's L boundary (written
-without time stamps), the tile's GDS in the hand-off folder, a CI step
-and documents; make found every flow stage before the views up to date
-(only the base variant's GDS, which nothing reads, was merged again).
-There ``make handoff`` built every view; its GDS step passed (no shape in
-the notch beyond NWell's 0.24 um and pSD's 0.07 um along its edge; the
-hand-off GDS's SHA-1 is 3a45c2c2fd2a7cc1be03805fbb05ae5e9109a555, equal
-in two runs).
-``make check-handoff`` passed at both corners (worst
-``s_axi_arready`` clock-to-output, +24.3 ps of 194 ps allowed at the slow
-corner and +7.6 ps of 82 ps at the fast), and ``make test-handoff-check``
-saw the check fail at both corners on both broken copies.
-
-The hand-off Liberty's clock tree paths, as write_timing_model gives
-them, are not the extremes of the register arrivals: at the fast corner
-``clk`` has a min_clock_tree_path of 1.066 ns and a max_clock_tree_path
-of 0.923 ns. They are left as written; the integration notes give the
-register arrivals to use instead.
+checks, the record included). The clone was then moved to 42834b2,
+whose changes against 025ad55 are the hand-off GDS's L boundary (written
+without time stamps), the Liberty views' clock tree paths and their
+check, the tile's GDS in the hand-off folder, a CI step and documents;
+make found every flow stage before the views up to date (only the base
+variant's GDS, which nothing reads, was merged again). There ``make
+handoff`` built every view. Its GDS step passed (no shape in the notch
+beyond NWell's 0.24 um and pSD's 0.07 um along its edge; the hand-off
+GDS's SHA-1 is 3a45c2c2fd2a7cc1be03805fbb05ae5e9109a555, the same in each
+run). The view script gave ``clk`` tree paths of 2.129 to 3.380 ns (slow)
+and 1.013 to 1.726 ns (fast) from its 2,518 flip-flops, where
+write_timing_model had written 2.241 to 3.219 ns and, at the fast corner,
+a maximum of 0.923 ns below a minimum of 1.066 ns. ``make
+check-handoff`` passed at both corners (worst ``s_axi_arready``
+clock-to-output, +24.3 ps of 194 ps allowed at the slow corner and
++7.6 ps of 82 ps at the fast; the clock tree paths within 0.1 ps of the
+routed top's arrivals), and ``make test-handoff-check`` saw the check
+fail at both corners on each of the three broken copies.
 
 The routed top and tile of this build are shown below (flops red, logic
 blue, buffers green).
