@@ -154,6 +154,11 @@ export ECO_CLEAN_PORT_SKEW  = 0.45
 export ECO_PORT_SKEW   = 0.3
 export ECO_DRIVER_SLEW = 1.8
 export ECO_DRIVER_CAP  = 0.25
+# SRAM outputs get a buffer beside them from ECO_MACRO_CAP pF on, 0.006 pF
+# under their limit of 0.064 pF, since a round's own route can move such
+# a net by more than its margin (release build 4, u_sram2/A_DOUT[6]).
+export ECO_MACRO_CAP   = 0.058
+export ECO_MACRO_CELLS = RM_IHPSG13_*
 # A round's repair aims at ECO_SETUP_MARGIN ns of setup slack, because the
 # nets that it routes again moved setup by up to 0.2 ns between its own
 # estimate and the next extraction (release layout, rounds 2 and 3).

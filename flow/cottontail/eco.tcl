@@ -34,11 +34,44 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_extraction
 
+# Setup is judged and repaired in the functional mode, as sign-off times
+# it: scan_en and test_mode held at 0. In the flow's own mode both are
+# free, and on release build 4 the paths from scan_en into the tiles'
+# scan enables missed by 0.19 to 0.25 ns there; those paths are not timed
+# in either signed-off mode (scan_en is constant in both), but they took
+# the resizer's setup repair and the slow-stage buffers in every round,
+# and kept the stage from its clean exit, while the functional miss
+# (-0.097 ns at sign-off) was left. Hold is judged and repaired in the
+# flow's mode, which times the scan shift paths' hold with the functional
+# ones.
+set test_ports [get_ports {scan_en test_mode}]
+if {[llength $test_ports] != 2} {
+    error "eco: scan_en and test_mode are not both ports"
+}
+proc func_mode {} {
+    set_case_analysis 0 $::test_ports
+}
+proc flow_mode {} {
+    unset_case_analysis $::test_ports
+}
+
+# Worst setup at both corners in the functional mode and worst hold at
+# both corners in the flow's mode; the flow's mode is left set.
+proc worst_slacks {} {
+    func_mode
+    set setup_slow [sta::worst_slack -corner slow -max]
+    set setup_fast [sta::worst_slack -corner fast -max]
+    set tns [sta::total_negative_slack -corner slow -max]
+    flow_mode
+    set hold_fast [sta::worst_slack -corner fast -min]
+    set hold_slow [sta::worst_slack -corner slow -min]
+    return [list $setup_slow $setup_fast $tns $hold_fast $hold_slow]
+}
+
 proc summary {label} {
-    set line [format "eco: %-6s slow setup %7.3f ns (tns %9.3f), fast hold %7.3f ns, slow hold %7.3f ns, slew %d, capacitance %d" \
-        $label \
-        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-        [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min] \
+    lassign [worst_slacks] setup_slow setup_fast tns hold_fast hold_slow
+    set line [format "eco: %-6s slow setup %7.3f ns (tns %9.3f, functional mode), fast hold %7.3f ns, slow hold %7.3f ns, slew %d, capacitance %d" \
+        $label $setup_slow $tns $hold_fast $hold_slow \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     puts $line
     return $line
@@ -57,8 +90,8 @@ source [file join [file dirname [info script]] eco_fixes.tcl]
 lassign [eco_clock_state] clock_slew port_skew
 puts [format "eco: slowest register clock edge %.3f ns, port register %.3f ns from its clock's mean" \
     $clock_slew $port_skew]
-if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0
-    && [sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -max] >= 0
+lassign [worst_slacks] setup_slow setup_fast tns hold_fast hold_slow
+if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_fast >= 0 && $hold_slow >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && $clock_slew <= $::env(ECO_CLEAN_CLOCK_SLEW) && $port_skew <= $::env(ECO_CLEAN_PORT_SKEW)} {
     puts "eco: clean by the extraction, written unchanged"
@@ -130,7 +163,8 @@ foreach inst [eco_clock_buffer_strips] {
 }
 lappend fresh {*}[eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150]
 eco_port_skew $::env(ECO_PORT_SKEW) 400 $fresh
-eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8
+eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8 \
+    $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_CELLS)
 
 # The edited nets are routed before the resizer reads their routes, which
 # it can't find otherwise (GRT-0703).
@@ -207,6 +241,7 @@ if {!$estimate_now && [llength $changed] > 0} {
 # from global routes', on u_tree/g_first[0].u_add_east/_0533_). The repair
 # then runs again without rebuffering, and the round's log says so.
 proc repair_setup {} {
+    func_mode
     if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose} message]} {
         if {![string match "*RSZ-0074*" $message]} {
             error $message
@@ -214,6 +249,7 @@ proc repair_setup {} {
         puts "eco: setup repair stopped in rebuffering ($message); repaired again without rebuffering"
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
     }
+    flow_mode
 }
 repair_setup
 remove_chains
@@ -221,7 +257,9 @@ remove_chains
 # Slow stages that the resizer left on paths under the margin get a
 # buffer (eco_fixes.tcl); their nets are estimated, and the resizer then
 # sizes the new buffers.
+func_mode
 set stages [eco_buffer_slow_stages $::env(ECO_SETUP_MARGIN) $::env(ECO_STAGE_SLEW) sg13g2_buf_8]
+flow_mode
 if {[llength $stages] > 0} {
     foreach buffer $stages {
         foreach pin {A X} {

@@ -487,10 +487,26 @@ proc eco_violators {} {
     return $nets
 }
 
-proc eco_buffer_drivers {slew_ns cap_pf buffer_cell} {
+#
+# Outputs of the macros that match macro_pattern get a buffer beside them
+# from macro_cap_pf on, below their own limit: the round after the last
+# one can't see what the last one's route did, and in release build 4 the
+# last round's route of u_sram2/A_DOUT[6] came out at 64.19 fF against the
+# SRAM's 64 fF (sign-off), where the round before had read it under.
+proc eco_buffer_drivers {slew_ns cap_pf buffer_cell macro_cap_pf macro_pattern} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set over [eco_violators]
+    set_max_capacitance $macro_cap_pf [current_design]
+    dict for {name pair} [eco_violators] {
+        set driver [[lindex $pair 0] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock] && [string match $macro_pattern [$master getName]]} {
+            dict set over $name $pair
+            puts "eco: $name, driven by macro pin [[$driver getInst] getName]/[[$driver getMTerm] getName], is over $macro_cap_pf pF"
+        }
+    }
     set_max_transition $slew_ns [current_design]
     set_max_capacitance $cap_pf [current_design]
     set near [eco_violators]
