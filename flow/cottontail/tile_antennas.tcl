@@ -1,5 +1,5 @@
 # ===========================================================================
-# tile_antennas.tcl  Antenna diodes at the tiles' pins
+# tile_antennas.tcl  Antenna diodes at the tiles' pins and the SRAMs' loads
 # ===========================================================================
 
 # The tile's abstract carries no antenna areas, so a net that crosses its
@@ -50,7 +50,42 @@ if {$count == 0} {
     error "tile_antennas: no tile pins found"
 }
 
+# The SRAMs' abstracts carry antenna areas, and the flow's checker counts
+# an output's driver diffusion for the whole net. The kit's deck, in the
+# stricter copy that counts a diode only once the layers up to the one
+# checked join it, does not: on release build 4 it marked
+# u_weights/g_row[0].u_row/_0631_, a gate that an SRAM output drives, at
+# a cumulative ratio of 240.7 on Metal4 (against 200), where OpenROAD's
+# checker read 120 on Metal4 and counted the SRAM's driver from Metal5 on.
+# Each gate that an SRAM output drives gets a diode beside it too. The
+# SRAM inputs get none: the deck's worst among them was 203.0, within
+# the ratio of 220 that may stand, and a diode at each of the 880 input
+# pins would crowd the pin edges.
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[$load getInst] isBlock]} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] x y
+            add_diode $block $master $net $x $y
+            incr sram_count
+        }
+    }
+}
+if {$sram_count == 0} {
+    error "tile_antennas: no gate driven by an SRAM found"
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
-puts "tile_antennas: $count diodes placed"
+puts "tile_antennas: $count diodes placed at the tiles' pins and $sram_count at gates that the SRAMs drive"
