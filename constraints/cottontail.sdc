@@ -177,3 +177,70 @@ if {$sdc_mode eq "shift"} {
     # The pins have no clock, so no hold check is made on the bypass paths.
     set_false_path -hold -from [get_ports {rst_n aresetn}] -to [get_clocks {clk aclk}]
 }
+
+# ===========================================================================
+# Tile port budgets (flow mode only)
+# ===========================================================================
+
+# The tiles were closed with their inputs arriving by the specification's
+# budgets after the tile's mean register clock (2.5 ns for the pixel
+# inputs and rst_n, 4.0 ns for the weights). The tile's views time the
+# top against what the tile needs, which leaves more room, so without a
+# bound of their own the flow let u_tile0's pixel inputs arrive at
+# 2.585 ns and u_tile3's rst_n at 2.895 ns (flat timing of release build
+# 4). In the flow's mode each such pin gets a data check against the
+# tile's clock pin: with the trees built the tile's registers are clocked
+# its mean insertion delay after that pin, taken from the tile's slow
+# view (the middle of its minimum and maximum clock tree paths), and with
+# ideal clocks at the same time as the top's. The clock uncertainty of
+# the check is kept as margin. The signed-off modes and the hand-off
+# views do not carry these checks (views.tcl drops them), and the tile's
+# output budgets and scan_in are left to the port budgets above and to
+# the flat timing, where they have held with 0.26 ns or more.
+proc tile_insertion {} {
+    set views {}
+    foreach path [split $::env(MACRO_SLOW_LIB_FILES)] {
+        if {[file tail $path] eq "tile_slow.lib"} {
+            lappend views $path
+        }
+    }
+    if {[llength $views] != 1} {
+        error "cottontail.sdc: MACRO_SLOW_LIB_FILES names [llength $views] tile_slow.lib files"
+    }
+    set stream [open [lindex $views 0]]
+    set text [read $stream]
+    close $stream
+    set paths {}
+    set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    foreach kind {min max} {
+        if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+            error "cottontail.sdc: no ${kind}_clock_tree_path rise value in [lindex $views 0]"
+        }
+        lappend paths $value
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+if {$sdc_mode eq "flow"} {
+    set tile_offset 0.0
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set tile_offset [tile_insertion]
+    }
+    set tiles [get_cells -quiet {u_tile0 u_tile1 u_tile2 u_tile3}]
+    if {[llength $tiles] != 4} {
+        error "cottontail.sdc: found [llength $tiles] of the four tiles"
+    }
+    foreach tile $tiles {
+        set name [get_full_name $tile]
+        foreach {pattern budget} {pixel_* 2.5 rst_n 2.5 weight_* 4.0} {
+            set pins [get_pins -quiet $name/$pattern]
+            if {![llength $pins]} {
+                error "cottontail.sdc: $name has no pin $pattern"
+            }
+            foreach pin $pins {
+                set_data_check -rise_from [get_pins $name/clk] -to $pin \
+                    -setup [expr {-($tile_offset + $budget)}]
+            }
+        }
+    }
+}

@@ -62,6 +62,11 @@ set kept        {}
 set loads       [dict create]
 set port_delays 0
 foreach line $lines {
+    # The flow's budget checks at the tiles' pins are left out, as the
+    # views leave them out (views.tcl).
+    if {[string match set_data_check* $line]} {
+        continue
+    }
     set port ""
     if {[string match set_driving_cell* $line]} {
         regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> port

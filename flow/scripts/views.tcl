@@ -51,9 +51,15 @@ if {![llength $clock_ports]} {
     error "views: 6_final.sdc creates no clock on a port"
 }
 
+# The flow's data checks hold the top to the tiles' input budgets
+# (cottontail.sdc, flow mode). They are the flow's aim, not the block's
+# timing, so the views leave them out.
 set kept    {}
 set dropped 0
 foreach line $lines {
+    if {[string match set_data_check* $line]} {
+        continue
+    }
     set port ""
     if {[string match set_driving_cell* $line]} {
         regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> port
