@@ -188,12 +188,18 @@ if {$sdc_mode eq "shift"} {
 # top against what the tile needs, which leaves more room, so without a
 # bound of their own the flow let u_tile0's pixel inputs arrive at
 # 2.585 ns and u_tile3's rst_n at 2.895 ns (flat timing of release build
-# 4). In the flow's mode each such pin gets a data check against the
-# tile's clock pin: with the trees built the tile's registers are clocked
-# its mean insertion delay after that pin, taken from the tile's slow
-# view (the middle of its minimum and maximum clock tree paths), and with
-# ideal clocks at the same time as the top's. The clock uncertainty of
-# the check is kept as margin. The signed-off modes and the hand-off
+# 4). In the flow's mode, once the trees are built, each such pin gets a
+# data check against the tile's clock pin, whose registers are clocked
+# the tile's mean insertion delay after it, taken from the tile's slow
+# view (the middle of its minimum and maximum clock tree paths). The
+# clock uncertainty of the check is kept as margin. Before the trees the
+# checks are left out: in the first clean build that placed with them,
+# the readback path to u_registers/s_axi_rdata read 0.9 ns worse after
+# the tree, before repair, than on release build 4's placement, which had
+# none, and test_mode's path through the reset bypass to the tiles' rst_n
+# (timed only in this mode) still missed its check by 0.78 ns after the
+# repair. The flow repairs setup after the tree in the functional mode
+# (post_cts.tcl, eco.tcl), where test_mode is 0. The signed-off modes and the hand-off
 # views do not carry these checks (views.tcl drops them), and the tile's
 # output budgets and scan_in are left to the port budgets above and to
 # the flat timing, where they have held with 0.26 ns or more.
@@ -221,11 +227,8 @@ proc tile_insertion {} {
     return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
-if {$sdc_mode eq "flow"} {
-    set tile_offset 0.0
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set tile_offset [tile_insertion]
-    }
+if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set tile_offset [tile_insertion]
     set tiles [get_cells -quiet {u_tile0 u_tile1 u_tile2 u_tile3}]
     if {[llength $tiles] != 4} {
         error "cottontail.sdc: found [llength $tiles] of the four tiles"

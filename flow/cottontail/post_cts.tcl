@@ -123,7 +123,20 @@ estimate_parasitics -placement
 # repair_timing strings dozens of rebuffer cells on the accumulator's
 # carry nets (4.5 ns on one path of top run 15), so chains of four or more
 # are removed after each round, and the last round adds no buffers.
+#
+# Setup is repaired in the functional mode, with scan_en and test_mode at
+# 0 as sign-off's func mode holds them, and hold in the flow's mode, where
+# both are free and the scan shift paths are timed too. In the flow's mode
+# test_mode reaches the tiles' rst_n through the reset bypass 1.5 ns after
+# the clock, which the tiles' budget checks (cottontail.sdc) read as a
+# miss of 0.78 ns that no repair can mend, and scan_en reaches every
+# flop's scan enable; neither is timed in a signed-off mode.
 source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+set test_ports [get_ports {scan_en test_mode}]
+if {[llength $test_ports] != 2} {
+    error "post_cts: scan_en and test_mode are not both ports"
+}
+set_case_analysis 0 $test_ports
 foreach round {1 2} {
     repair_timing_helper -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
     remove_chains
@@ -133,10 +146,12 @@ foreach round {1 2} {
 repair_timing_helper -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -skip_buffering
 detailed_placement
 estimate_parasitics -placement
+set setup_worst [sta::worst_slack -corner slow -max]
+unset_case_analysis $test_ports
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 
-puts [format "post_cts: slow setup worst %.3f ns, fast hold worst %.3f ns" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+puts [format "post_cts: slow setup worst %.3f ns (functional mode, before the hold repair), fast hold worst %.3f ns" \
+    $setup_worst [sta::worst_slack -corner fast -min]]
 report_arrivals "repaired"
