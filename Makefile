@@ -53,7 +53,19 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_FLOW) route
 
-tile-final: tile-route
+# The flow's GDS merge depends on a phony target (check-klayout), so each
+# 'finish' merges the GDS again and writes a new file, and a sign-off run
+# that has judged the old one no longer matches it: in the resumed release
+# build 4 the tile's scan trace step merged the tile's GDS again after the
+# tile's sign-off, and the top's LVS and levels checks found no run that
+# had judged it. The tile's final GDS is therefore made once; a later
+# tile-final runs no flow step while it exists (remove it to redo the
+# finish of a changed route).
+TILE_FINAL_GDS = $(TILE_RESULTS)/6_final.gds
+
+tile-final: $(TILE_FINAL_GDS)
+
+$(TILE_FINAL_GDS): | tile-route
 	$(TILE_FLOW) finish
 
 tile-scan: tile-final
