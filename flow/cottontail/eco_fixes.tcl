@@ -392,6 +392,7 @@ proc eco_port_skew {limit_ns reach_um fresh} {
         dict lappend by_clock $clock $inst
     }
     set rehomed 0
+    set late {}
     dict for {clock insts} $by_clock {
         set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
         set worst 0.0
@@ -442,6 +443,9 @@ proc eco_port_skew {limit_ns reach_um fresh} {
             }
             if {$best eq "NULL"} {
                 puts [format "eco: port register %s is %.3f ns from the mean, and no leaf in reach is nearer" [$inst getName] $off]
+                if {$off > $limit_ns} {
+                    lappend late $inst
+                }
                 continue
             }
             eco_rehome $term $best
@@ -451,6 +455,101 @@ proc eco_port_skew {limit_ns reach_um fresh} {
         }
     }
     puts "eco: $rehomed port registers moved between leaves"
+    eco_remove_delay_buffers $late $limit_ns $sum $count
+}
+
+# The tree builder's delay buffers (delaybuf_*) on a late port register's
+# clock path are taken out, nearest the register first, while the
+# register is still late and no register below the buffer would come
+# more than the limit before its clock's mean. Top run 27 (release build
+# 5): the feeder's address registers were clocked 0.54 ns after the clk
+# mean behind three delay buffers that the tree builder had put ahead of
+# u_feeder/u_address_gate to balance a branch that the extraction then
+# read slower, across the weight block; no leaf of the same gate was
+# nearer the mean.
+proc eco_remove_delay_buffers {late limit sum count} {
+    set removed {}
+    foreach inst $late {
+        if {[lsearch -exact $removed $inst] >= 0} continue
+        set clk_pin [[eco_sta_inst $inst] find_pin CLK]
+        set clock [get_full_name [lindex [get_property $clk_pin clocks] 0]]
+        set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
+        set off [expr {[get_property $clk_pin arrival_max_rise] - $mean}]
+        # Delay buffers above the register, nearest first
+        set candidates {}
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {[eco_is_buffer $source]} {
+                if {[string match *delaybuf_* [$source getName]]} {
+                    lappend candidates $source
+                }
+                set net [[$source findITerm A] getNet]
+            } elseif {[string match {sg13g2_*lgcp_*} [[$source getMaster] getName]]} {
+                set net [[$source findITerm CLK] getNet]
+            } else {
+                break
+            }
+        }
+        foreach buffer $candidates {
+            if {$off <= $limit} break
+            set delay [expr {[get_property [[eco_sta_inst $buffer] find_pin X] arrival_max_rise]
+                             - [get_property [[eco_sta_inst $buffer] find_pin A] arrival_max_rise]}]
+            set earliest [eco_earliest_below $buffer $mean]
+            if {$earliest - $delay < -$limit} {
+                puts [format "eco: delay buffer %s (%.3f ns) stays: a register below it would come %.3f ns before the mean" \
+                    [$buffer getName] $delay [expr {$delay - $earliest}]]
+                break
+            }
+            set in  [[$buffer findITerm A] getNet]
+            set out [[$buffer findITerm X] getNet]
+            foreach term [eco_loads $out] {
+                eco_rehome $term $in
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            set name [$buffer getName]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+            # The timer's instances are looked up afresh: a new instance
+            # could take the destroyed one's handle.
+            unset -nocomplain ::eco_sta_insts
+            set off [expr {$off - $delay}]
+            lappend removed $name
+            puts [format "eco: delay buffer %s (%.3f ns) taken out above late port register %s, now about %.3f ns from the mean" \
+                $name $delay [$inst getName] $off]
+        }
+    }
+    puts "eco: [llength $removed] delay buffers taken out above late port registers"
+    return $removed
+}
+
+# The earliest register clock arrival below a clock buffer, less the mean
+proc eco_earliest_below {buffer mean} {
+    set earliest ""
+    set nets [list [[$buffer findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [eco_loads $net] {
+            set load [$term getInst]
+            if {[eco_is_register $load] && [[$term getMTerm] getName] eq "CLK"} {
+                set time [expr {[get_property [[eco_sta_inst $load] find_pin CLK] arrival_max_rise] - $mean}]
+                if {$earliest eq "" || $time < $earliest} {
+                    set earliest $time
+                }
+            } elseif {[eco_is_buffer $load]} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match {sg13g2_*lgcp_*} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm GCLK] getNet]
+            }
+        }
+    }
+    if {$earliest eq ""} {
+        error "eco_fixes: no register below clock buffer [$buffer getName]"
+    }
+    return $earliest
 }
 
 # ===========================================================================
