@@ -703,6 +703,8 @@ proc eco_buffer_slow_stages {margin_ns slew_ns buffer_cell} {
     set added {}
     dict for {name entry} $nets {
         lassign $entry inst sta_net slew slack
+        # The net keeps the loads, and the buffer's output joins it.
+        set net [sta::sta_to_db_net $sta_net]
         lassign [$inst getLocation] x y
         set buffer_name "eco_stage_[file tail $::env(ECO_RESULTS)]_[llength $added]"
         # insert_buffer crashes without a name (OpenROAD 26Q2)
