@@ -55,9 +55,11 @@ to 59 ps too little clock-to-output at the slow corner and up to 23 ps too
 much at the fast corner (the top's views were written the same way); it
 carried the flow's nominal SPEF (``6_final.spef``) and the flow's netlist
 without antenna diodes (``6_final.v``); and its LEF gave no antenna
-areas. The later release build 4 (Cottontail-CMP release build 4, make
-signoff) did not sign off the top, so no hand-off has been made from the
-current flow.
+areas. The later release builds 4 and 5 (Cottontail-CMP release build 4
+and release build 5, make signoff) did not sign off the top, so no
+hand-off has been made from the current flow. Release build 5's clock
+tree differs from release build 3's (its run record, section 4), so the
+clock figures below hold for release 1.0 only.
 
 2 Clocks
 ========

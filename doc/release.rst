@@ -8,9 +8,12 @@ Cottontail-CMP release note
 
 This note describes release 1.0, the hand-off of release build 3. Two
 faults of that hand-off were found afterwards and are listed in section
-4; the current flow corrects both, and its release build 4
-(Cottontail-CMP release build 4, make signoff) did not sign off the top,
-so release 1.0 has not been replaced.
+4; the current flow corrects both. Neither of the later release builds
+signed off the top: release build 4 (Cottontail-CMP release build 4, make
+signoff) missed setup, port skew and one SRAM output's load, and release
+build 5 (Cottontail-CMP release build 5, make signoff, commit 970e3a7)
+missed setup by 0.0056 ns on one path, with every project check passing.
+Release 1.0 has not been replaced.
 
 1 Build
 =======
@@ -68,8 +71,8 @@ on a copy with a late ``clk`` max_clock_tree_path.
 =========
 
 At release 1.0, ``signoff/pending`` held no row. It now holds the top's
-slack, clocks and electrical rows of release build 4, which did not
-replace this release (README, open items).
+slack row of release build 5 (setup -0.0056 ns on one path, cause in the
+row), which did not replace this release (README, open items).
 
 4 Known limits
 ==============

@@ -332,3 +332,23 @@ with the record that describes it.
      - 0
      - 460,700 um2
      - top_11_release_build_4
+   * - tile 10
+     - 970e3a7, make signoff
+     - GDS (release build 3's layout), views, sign-off
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_12_release_build_5
+   * - top 27
+     - 970e3a7, make signoff
+     - GDS, five ECO rounds, sign-off (FAIL: setup open, two stale pending rows)
+     - -0.006
+     - -0.006
+     - +0.081
+     - 0
+     - 0
+     - 466,778 um2
+     - top_12_release_build_5
