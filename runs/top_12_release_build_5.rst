@@ -12,7 +12,8 @@ Cottontail-CMP release build 5, make signoff
 Release build 4 (Cottontail-CMP release build 4, make signoff) left the
 top with three sign-off misses and two failing project checks. Each
 change below names the finding that called for it; each was tried on
-release build 4's own databases before the build.
+the databases of release build 4 or of a stopped build (section 2)
+before the build of record.
 
 - **Registers on a clock port, one tree a strip** (``pre_cts.tcl``). The
   tree builder built the ungated ``clk`` registers as one tree over the
