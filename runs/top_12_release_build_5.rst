@@ -269,6 +269,12 @@ buffers green). The tile is release build 3's (``img/tile_08_layout.png``).
 .. image:: img/top_27_layout.png
    :width: 640
 
+With the pending rows of release build 4 for clocks and electrical
+removed (the current ``signoff/pending``), the top's whole sign-off run
+was made again on the same build in a folder of its own (15:40 to 16:01,
+``signoff run signoff/cottontail.toml -j 6``): SIGNOFF OPEN, 30 passed,
+open: slack, with the same figures.
+
 5 Left open
 ===========
 
