@@ -80,9 +80,8 @@ proc summary {label} {
 set before [summary before]
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
-# A layout that the extraction shows clean is written unchanged: a round
-# that routed again without need would move the extended nets (below) for
-# nothing. Clean is setup and hold met at both corners, no slew or
+# A layout that the extraction shows clean is written unchanged, since a
+# round that routed again without need could only move it. Clean is setup and hold met at both corners, no slew or
 # capacitance miss, register clock edges within ECO_CLEAN_CLOCK_SLEW and
 # port registers within ECO_CLEAN_PORT_SKEW of their clock's mean, all at
 # the slow corner.
@@ -235,6 +234,16 @@ if {!$estimate_now && [llength $changed] > 0} {
     estimate_changed $changed
     summary moved
 }
+# The resizer only sizes cells here. A pin swap, a cloned gate or a removed
+# buffer moves pins between nets, and the extraction's networks stay with
+# the pins that they were read for, so the resizer timed such a change with
+# wires missing: on release build 5's final layout it took the worst path
+# from -0.003 to +0.014 ns by two pin swaps in the feeder's frame counters
+# and read +0.151 ns in all, and sign-off's extraction of the result read
+# -0.101 ns on the same counters (trial x1). Between each round's estimate
+# and the next extraction of release build 5, setup had moved by -0.09 to
+# -0.25 ns, with 9 to 25 pin swaps a round.
+set ::eco_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # The resizer's rebuffering builds its trees from global routes, and in
 # the fourth round of release build 4, whose input needed no edit, it
 # stopped on one that it found incomplete (RSZ-0074, 'failed to build tree
@@ -242,12 +251,12 @@ if {!$estimate_now && [llength $changed] > 0} {
 # then runs again without rebuffering, and the round's log says so.
 proc repair_setup {} {
     func_mode
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose} message]} {
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -verbose} message]} {
         if {![string match "*RSZ-0074*" $message]} {
             error $message
         }
         puts "eco: setup repair stopped in rebuffering ($message); repaired again without rebuffering"
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -skip_buffering -verbose
     }
     flow_mode
 }
@@ -309,39 +318,61 @@ dict for {name master} $start_masters {
 # Route
 # ===========================================================================
 
-# The detailed router can't read back its own paths that begin or end in
-# an extended point at an SRAM pin (DRT-1010, 63 nets of top run 20), so
-# those nets are routed again as well.
-proc extended {wire} {
+# Nets whose pins were added, removed or moved are routed again; the others
+# keep their routes. Every round of release builds 2 to 5 also routed again
+# the nets whose paths end in an extended point (about 2,800, at the SRAM,
+# tile and port pins), since the detailed router had stopped on reading one
+# of them on top run 20 (DRT-1010, "unsupported non-orthogonal wire"). That
+# moved setup by -0.09 to -0.25 ns between a round's estimate and the next
+# extraction, and the last round's move was never checked. On release build
+# 5's final layout the router read all 3,145 extended points and routed the
+# 66 changed nets with no violation (trial x1, recorded with the release
+# build after it), so only a net with a path segment that is not
+# orthogonal, which is what DRT-1010 rejects, is routed again.
+proc skewed {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    set previous {}
     while {1} {
         set op [$decoder next]
         if {$op == $odb::dbWireDecoder_END_DECODE} {
             return 0
         }
-        if {$op == $odb::dbWireDecoder_POINT_EXT} {
-            return 1
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT} {
+            set previous {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [lrange [$decoder getPoint] 0 1]
+            } else {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            }
+            if {[llength $previous] == 2 && [lindex $previous 0] != [lindex $point 0]
+                && [lindex $previous 1] != [lindex $point 1]} {
+                return 1
+            }
+            set previous $point
         }
     }
 }
 
 set rerouted 0
-set extended 0
+set skewed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set wire [$net getWire]
     if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
-        if {$wire eq "NULL" || ![extended $wire]} continue
-        incr extended
+        if {$wire eq "NULL" || ![skewed $wire]} continue
+        puts "eco: [$net getName] has a path segment that is not orthogonal, and is routed again"
+        incr skewed
     }
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr rerouted
 }
-puts "eco: $added cells added, $removed removed, $resized resized, $rerouted nets routed again ($extended for extended points)"
+puts "eco: $added cells added, $removed removed, $resized resized, $rerouted nets routed again ($skewed for segments that are not orthogonal)"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1

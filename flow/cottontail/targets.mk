@@ -79,11 +79,9 @@ top-final: top-route
 # before it: a round can only estimate the nets that it routes again, and
 # the next one sees them extracted. A round whose input is clean by the
 # extraction writes it unchanged, which costs an extraction and a check.
-# Each round routes again about 2,800 nets at the SRAM pins (eco.tcl), and
-# that alone has moved setup by up to 0.2 ns and put an SRAM output 0.6 fF
-# over its limit (trial on the release layout), so a later round mends
-# what the route of the one before left. The last round's 6_final files
-# are the top's final layout.
+# A round routes again only the nets that it changed, and its estimate of
+# them is checked by the next round's extraction. The last round's 6_final
+# files are the top's final layout.
 TOP_ECO_RESULTS   = $(TOP_WORK)/results/ihp-sg13g2/cottontail
 TOP_FINAL_VARIANT = eco
 TOP_FINAL         = $(TOP_ECO_RESULTS)/$(TOP_FINAL_VARIANT)
