@@ -274,3 +274,51 @@ change first.
      - note
      - Add both cases to the table.
      - bench run ``resets`` checks the SLVERR responses and, through the check of R4-2, their times (16 accesses refused with ``STATUS.CORE_RESET`` at 1, 14 ended by a core reset)
+
+5 Review of the status counter change
+=====================================
+
+The feeder's four error counters and the frame counter now count registered
+events, one ``clk`` edge after the flags. The change was made because the
+paths from the pixel pins and ``coef_ready`` through the 16-bit saturating
+increments were the worst setup paths of the routed top (release build 5,
+setup -0.0056 ns at ``u_feeder/missing_last_count[5]``). It was reviewed
+against the specification, the interface description and the register port
+by a reviewer who had no part in it. The changed and the previous feeder
+were run side by side for 200,000 random cycles with core resets, flag
+clears and ``frame_sent``, and every count of the changed feeder equalled the
+previous count one edge later. A feeder that counts each event twice failed
+bench runs ``frames``, ``workload`` and ``resets``. Both simulations were made
+for this review and are not part of the project.
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - An event in the last cycle before a core reset, and a core reset between the event and its count. The reset clears the event registers with the counters, so nothing pending outlives the reset. No fault was found.
+     - note
+     - none needed
+     - bench run ``resets``, by the timing of its random resets only
+   * - R5-2
+     - Events at consecutive edges, and saturation at 0xFFFF with an event pending. N events give exactly N counts, and the count stops at 0xFFFF. No fault was found, but no bench run reaches saturation or the wrap of ``FRAME_COUNT``, before or after the change.
+     - minor
+     - Add a burst of more than 65,535 stray beats to a bench run, or a directed check of the feeder from forced counts.
+     - none in the bench. The model's own tests check saturation and the wrap
+   * - R5-3
+     - A ``FRAME_COUNT`` or ``ERROR_COUNT`` read at the event. The register file reads the counts directly, and ``aclk`` is derived from ``clk`` and timed with it, so a read sees every event up to the ``aclk`` edge that accepts it less one ``clk`` edge. A flag seen in one read has its count in the next. No fault was found.
+     - note
+     - State the one-edge lag in interface 3.5 and 3.6.
+     - interface 3.5 and 3.6 state it. The bench reads totals after traffic and does not see the lag
+   * - R5-4
+     - Flag clears against the counts, ``scan_en``, and the other users of ``frame_sent`` and the error events (frame credit, ``pixel_ready``, ``idle`` and the flags), which still act at the event's own edge. No fault was found. The five new registers join the top's scan chains at stitching.
+     - note
+     - none needed
+     - bench runs ``frames`` and ``resets``, and the scan shift simulation of the final netlist

@@ -165,13 +165,15 @@ bits      name             set by
 ---------------
 
 Bits 15 to 0 count the frames whose fourth coefficient beat has been
-accepted, modulo 2^16. A core reset clears the count.
+accepted, modulo 2^16. The count changes at the ``clk`` edge after the one
+that accepts that beat. A core reset clears the count.
 
 3.6 ERROR_COUNT0 and ERROR_COUNT1
 ---------------------------------
 
 Each 16-bit count adds one for every case of its flag and stops at 0xFFFF.
-A core reset clears the counts.
+A count changes at the ``clk`` edge after the one that sets its flag. A core
+reset clears the counts.
 
 ============== ========= ================
 register       bits      count of

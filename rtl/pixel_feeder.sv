@@ -256,13 +256,29 @@ module pixel_feeder (
         end
     end
 
+    // The counters take registered events, so that the pin budgets of the
+    // pixel stream and coef_ready end at a register and not at a 16-bit
+    // increment. A count changes one clk edge after its flag.
+    logic [3:0] count_event;
+    logic       count_frame;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count_event <= 4'h0;
+            count_frame <= 1'b0;
+        end else begin
+            count_event <= error_event;
+            count_frame <= frame_sent;
+        end
+    end
+
     logic [3:0][15:0] error_count;
 
     for (genvar i = 0; i < 4; i++) begin : g_count
         always_ff @(posedge clk) begin
             if (!rst_n)
                 error_count[i] <= 16'd0;
-            else if (error_event[i] && error_count[i] != 16'hFFFF)
+            else if (count_event[i] && error_count[i] != 16'hFFFF)
                 error_count[i] <= error_count[i] + 16'd1;
         end
     end
@@ -275,7 +291,7 @@ module pixel_feeder (
     always_ff @(posedge clk) begin
         if (!rst_n)
             frame_count <= 16'd0;
-        else if (frame_sent)
+        else if (count_frame)
             frame_count <= frame_count + 16'd1;
     end
 
