@@ -196,14 +196,19 @@ proc eco_split_clock_leaves {buffer_cell slew_ns reach_um} {
         }
         set x [expr {double($sum_x) / [llength $terms] / $dbu}]
         set y [expr {double($sum_y) / [llength $terms] / $dbu}]
-        set name "eco_clkbuf_[llength $added]_[$leaf getName]"
+        # The name holds no character of the leaf's escaped name, which
+        # a pattern would read as a bracket expression: release build 6
+        # stopped on clknet_3_0_1_u_weights\/g_row\[0\].u_row\/load_clk.
+        set name "eco_clkbuf_[file tail $::env(ECO_RESULTS)]_[llength $added]"
+        set old_driver [[[[lindex $terms 0] getNet] getFirstOutput] getInst]
         insert_buffer -net [[lindex $pins 0] net] -load_pins $pins -buffer_cell $buffer_cell \
             -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+
         # The buffer takes a hierarchical prefix and a number, so it is
         # found as the loads' new driver.
-        set driver [[[lindex $terms 0] getNet] getFirstOutput]
-        set buffer [$driver getInst]
-        if {[[$buffer getMaster] getName] ne $buffer_cell || ![string match *$name* [$buffer getName]]} {
+        set buffer [[[[lindex $terms 0] getNet] getFirstOutput] getInst]
+        if {$buffer eq $old_driver || [[$buffer getMaster] getName] ne $buffer_cell
+            || [string first $name [$buffer getName]] < 0} {
             error "eco_fixes: clock buffer $name was not made"
         }
         [[$buffer findITerm X] getNet] setSigType CLOCK
