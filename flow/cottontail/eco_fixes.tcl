@@ -537,6 +537,9 @@ proc eco_earliest_below {buffer mean} {
     set nets [list [[$buffer findITerm X] getNet]]
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        # The tree builder's dummy loads (clkload*) are buffers that
+        # drive nothing; release build 6 had one below a delay buffer.
+        if {$net eq "NULL"} continue
         foreach term [eco_loads $net] {
             set load [$term getInst]
             if {[eco_is_register $load] && [[$term getMTerm] getName] eq "CLK"} {
