@@ -500,6 +500,23 @@ proc eco_remove_delay_buffers {late limit sum count} {
         }
         foreach buffer $candidates {
             if {$off <= $limit} break
+
+            # A delay buffer on a net that also clocks a macro stays, since
+            # its loads would join that net. In the first trial round on
+            # release build 6's routed top, delaybuf_29_clk hung on the
+            # south-strip leaf of u_sram4's A_CLK, and once it was taken
+            # out its loads' wire across the weight block gave A_CLK a
+            # 0.83 ns edge against its 0.595 ns limit.
+            set macro_clock 0
+            foreach term [[[$buffer findITerm A] getNet] getITerms] {
+                if {[[[$term getInst] getMaster] isBlock]} {
+                    set macro_clock 1
+                }
+            }
+            if {$macro_clock} {
+                puts "eco: delay buffer [$buffer getName] stays: its input net clocks a macro"
+                continue
+            }
             set delay [expr {[get_property [[eco_sta_inst $buffer] find_pin X] arrival_max_rise]
                              - [get_property [[eco_sta_inst $buffer] find_pin A] arrival_max_rise]}]
             set earliest [eco_earliest_below $buffer $mean]
