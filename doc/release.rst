@@ -6,37 +6,37 @@
 Cottontail-CMP release note
 ============================
 
-This note describes release 1.0, the hand-off of release build 3. Two
-faults of that hand-off were found afterwards and are listed in section
-4; the current flow corrects both. Neither of the later release builds
-signed off the top: release build 4 (Cottontail-CMP release build 4, make
-signoff) missed setup, port skew and one SRAM output's load, and release
-build 5 (Cottontail-CMP release build 5, make signoff, commit 970e3a7)
-missed setup by 0.0056 ns on one path, with every project check passing.
-Release 1.0 has not been replaced.
+This note describes release 1.1, the hand-off of release build 9. It
+replaces release 1.0, the hand-off of release build 3, whose faults are
+listed in section 5.
 
 1 Build
 =======
 
-This note rests on release build 3 (Cottontail-CMP release build 3, make
-signoff), tile run 8 and top run 25.
+This note rests on release build 9 (Cottontail-CMP release build 9, make
+signoff), tile run 11 and top run 28.
 
-- ``make signoff`` was started from a fresh clone of commit 025ad55 with
+- ``make signoff`` was started from a fresh clone of commit bfce29b with
   an empty build folder, on eight threads at every flow stage. It built
-  both levels to GDS, ran the top's five ECO rounds, ran sign-off of both
-  levels with ``--record`` and every project check, and ended with exit
-  status 0 after 2 h 12 min 53 s. Nothing was run again by hand.
-- The hand-off was built afterwards in the same folder at commit 42834b2,
-  which differs from 025ad55 in the hand-off GDS's boundary
-  (``scripts/handoff_gds.py``), the Liberty views' clock tree paths and
-  their check (``views.tcl``, ``check_handoff.py``), the tile's GDS in
-  the hand-off folder, a CI step and documents. No flow stage before the
-  views ran again, and the sign-off runs do not read the top's views. The
-  release commit differs from 42834b2 in the README, this note and the
-  run records only.
+  both levels to GDS, ran the top's five ECO rounds (the last two found
+  the layout clean and wrote it unchanged), ran sign-off of both levels
+  with ``--record`` and every project check, and ended after 1 h 44 min
+  27 s with exit status 2. Of its steps only ``check-layout-top`` failed,
+  on the project's strict antenna check (section 4). Nothing was run
+  again by hand.
+- ``signoff run --release`` was run on each level in the same folder,
+  the tile's once the tile's sign-off had recorded its figures and the
+  top's once the top's had, both while ``make signoff`` went on.
+- ``make handoff``, ``make check-handoff`` and ``make test-handoff-check``
+  were run in the same folder after ``make signoff``, at bfce29b. No flow
+  stage before the views ran again.
+- The release commit differs from bfce29b in the run records, the
+  pending list, the README, the integration notes and this note only.
 
 2 Verdicts
 ==========
+
+The verdicts of both runs on each level are given in the table below.
 
 ========= ====================== ============================================
 level     ``signoff run``        ``signoff run --release``
@@ -47,63 +47,84 @@ top       SIGNOFF PASS, 30       SIGNOFF PASS, 31 checks (the record check
           checks                 included)
 ========= ====================== ============================================
 
-Every project check of ``make signoff`` passed: the scan traces, the flat
+Every project check of ``make signoff`` passed but one: the scan traces (416
+flops on 2 chains in the tile, 2,687 on 15 chains in the top), the flat
 timing of the top with its four tiles (no setup or hold miss at either
-corner in either mode, least tile budget margin +0.020 ns), the layout
-checks, the IR split (0.103% and 0.082% of 3%), and the scan shift and
-four-state reset simulations.
+corner in either mode, least tile budget margin +0.233 ns at
+``u_tile0`` ``scan_out``), the layout checks (no TopMetal2 shape, 3 of 3
+plain channels within 25 um, no gate marked by the strict antenna deck
+in the tile's GDS), the clock tree report, the IR split (0.102% and
+0.071% of 3%), and the scan shift and four-state reset simulations
+passed. The strict antenna deck marks two SRAM address inputs of the
+top's GDS over its tolerance (section 4).
 
 ``make handoff`` built every view from this build's final layout: the
-top's GDS with the L as its prBoundary, LEF, netlist, SPEF, Liberty at
+top's GDS with the L as its prBoundary, LEF, netlist, SPEF and Liberty at
 the slow and fast corners and SDC of both modes; the tile's LEF, Liberty
 and GDS; the specification, interface, integration notes and the model.
-``make check-handoff`` passed at both corners: every pixel, coefficient
-and register port of the hand-off Liberty lies within its tolerance of the
-routed top's own timing (worst +24.3 ps of 194 ps allowed, slow corner;
-+7.6 ps of 82 ps, fast corner), the clock pins' tree paths equal the
-routed top's register arrivals, and the two asynchronous resets carry no
-setup arc and have only bounded paths on the top. ``make
-test-handoff-check`` saw the check fail at both corners on a copy with a
-late ``coef_valid``, on a copy with a setup arc put back on ``rst_n`` and
-on a copy with a late ``clk`` max_clock_tree_path.
+The documents in the hand-off folder are those of bfce29b; the release
+commit's integration notes give this build's figures. ``make
+check-handoff`` passed at both corners: every pixel, coefficient and
+register port of the hand-off Liberty lies within its tolerance of the
+routed top's own timing (worst +22.4 ps of 201 ps allowed, slow corner;
++5.0 ps of 81 ps, fast corner), the clock pins' tree paths equal the
+routed top's register arrivals, and the asynchronous resets carry no setup
+arc and have only bounded paths on the top. ``make test-handoff-check``
+saw the check fail at both corners on its three bad copies.
 
-3 Pending
+3 Figures
 =========
 
-At release 1.0, ``signoff/pending`` held no row. It now holds the top's
-slack row of release build 5 (setup -0.0056 ns on one path, cause in the
-row), which did not replace this release (README, open items).
+The main figures of the sign-off runs are given in the table below.
 
-4 Known limits
+=============================== ================== ==================
+figure                          tile (run 11)      top (run 28)
+=============================== ================== ==================
+setup, slow corner              +0.249 ns          +0.161 ns
+hold, fast corner               +0.032 ns          +0.068 ns
+cells after synthesis           8,490              18,469
+cell area                       121,333 um2        464,704 um2
+power on the workload, typical  1.41 mW            20.28 mW (estimate)
+=============================== ================== ==================
+
+4 Pending
+=========
+
+``signoff/pending`` holds one row at this release, the project's own
+check ``check-antenna-top``: its strict copy of the kit's antenna deck,
+which counts a diode only once the layers up to the checked one join it,
+marks the gates behind ``u_sram2`` and ``u_sram4`` ``A_ADDR[6]`` at
+cumulative ratios of 222.5 and 254.3 against 200 (220 tolerated). The
+SRAM inputs get no diode in the flow. Sign-off's antenna check, which
+reads the kit's rules, passed on both levels. The sign-off command has no
+pending row.
+
+5 Known limits
 ==============
 
-- Found after the release: the Liberty views were written on the flow's
-  nominal extraction at both corners, while sign-off scales the
-  capacitance by 1.12 at the slow and 0.88 at the fast corner. Written
-  again on sign-off's extraction, the tile's views moved by up to
-  +0.059 ns in clock-to-output and +0.169 ns in setup arcs at the slow
-  corner and by up to -0.023 ns in clock-to-output at the fast corner, so
-  release 1.0's slow views are optimistic and its fast views hide up to
-  23 ps of hold at the level above. The top's sign-off of this build,
-  timed again with the rewritten tile views, still passed (setup
-  +0.009 ns, hold +0.078 ns). The SPEF handed off is the flow's nominal
-  one, and the netlist leaves out the antenna diodes that the SPEF names.
-- Found after the release: a copy of the kit's antenna deck that counts a
-  diode only once the layers up to the checked one join it marks, in the
-  top's GDS, six tile inputs at cumulative ratios of 283 to 727, one SRAM
-  input at 222.9 and one delay cell at 200.1, against 200; sign-off's
-  antenna check passed this build. The LEF gives no antenna areas.
-
-- Setup closes with 14 ps at the slow corner, and the tile's pixel inputs
-  keep 20 ps of their 2.5 ns budget in the flat timing.
+- ``aclk`` reaches its registers 0.551 ns after the ``clk`` register mean
+  at the slow corner and 0.099 ns after it at the fast corner (clock tree
+  report on sign-off's extraction), although the specification plans the
+  ``aclk`` tree balanced to the ``clk`` registers. The paths between the
+  clocks meet setup and hold in sign-off with the chip's window of 0 to
+  0.2 ns on top (integration notes, section 2).
+- The SRAM clock pins lead the ``clk`` register mean by 0.809 ns at the
+  slow corner, as planned, and by 0.281 ns at the fast corner.
 - The Liberty views' clock tree paths are the earliest and latest arrival
-  at the top's own flip-flops, which the view script puts in place of
-  write_timing_model's values; SRAM clock pins and the tiles' flip-flops
+  at the top's own flip-flops; SRAM clock pins and the tiles' flip-flops
   are not counted (integration notes, section 2).
-- ``aclk`` reaches its registers 0.271 ns after ``clk`` at the slow corner
-  (estimate).
+- The abstracts' antenna areas leave out the block's own metal between a
+  pin and its gates (integration notes, section 7.1).
 - NWell and pSD of the last cell column reach up to 0.24 um into the
   notch (integration notes, section 7).
 - The reset pins are asynchronous and carry no setup arc; their bounds
   are in the integration notes, section 3.
 - The open verification items are listed in the README.
+
+Release 1.0 (release build 3, commit 025ad55, both levels SIGNOFF PASS)
+had two faults found after its hand-off, both corrected in release 1.1:
+its Liberty views were written on the flow's nominal extraction, which
+sign-off scales by 1.12 (slow) and 0.88 (fast), so its slow views were
+optimistic by up to 0.169 ns and its fast views hid up to 23 ps of hold;
+and a stricter copy of the kit's antenna deck marked six tile inputs of
+its top at cumulative ratios of 283 to 727 against 200.

@@ -352,3 +352,23 @@ with the record that describes it.
      - 0
      - 466,778 um2
      - top_12_release_build_5
+   * - tile 11
+     - bfce29b, make signoff
+     - GDS (release build 3's layout), views, sign-off (PASS), ``--release`` (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_13_release_build_9
+   * - top 28
+     - bfce29b, make signoff
+     - GDS, five ECO rounds (the last two clean), sign-off (PASS), ``--release`` (PASS)
+     - +0.161
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 464,704 um2
+     - top_13_release_build_9
