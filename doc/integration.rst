@@ -42,24 +42,29 @@ the SPEF names, so that each net's RC tree stays whole when the two are
 read together.
 
 Every figure below names the run that made it. Most are from release build
-3 (tile run 8, top run 25, commit 025ad55), whose top final layout is the
-fourth ECO round's, and the others name their own run. Release build 3
-gave SIGNOFF PASS at both levels, and its hand-off is release 1.0. Figures
-from the flow's extraction or from the abstract views are estimates and
-are marked so.
+9 (Cottontail-CMP release build 9, make signoff), which is tile run 11 and
+top run 28 at commit bfce29b, and the others name their own run. Release
+build 9 gave SIGNOFF PASS at both levels. The project's strict antenna
+check of the top failed in the same build (section 7.1). Figures from the
+flow's extraction or from the abstract views are estimates and are marked
+so.
 
-The table above gives the views as the current flow writes them. Release
-1.0's hand-off differs from it: its Liberty views were written on the
-flow's nominal extraction at both corners, which gave the tile's views up
-to 59 ps too little clock-to-output at the slow corner and up to 23 ps too
-much at the fast corner (the top's views were written the same way); it
-carried the flow's nominal SPEF (``6_final.spef``) and the flow's netlist
-without antenna diodes (``6_final.v``); and its LEF gave no antenna
-areas. The later release builds 4 and 5 (Cottontail-CMP release build 4
-and release build 5, make signoff) did not sign off the top, so no
-hand-off has been made from the current flow. Release build 5's clock
-tree differs from release build 3's (its run record, section 4), so the
-clock figures below hold for release 1.0 only.
+The hand-off of release build 9 is release 1.1, which replaces release 1.0
+(the hand-off of release build 3). Release 1.1 was made by the current
+flow and holds the views of the table above. Its Liberty views were
+written on sign-off's extraction of the final layout, its netlist keeps
+the antenna diodes, and its two SPEF files are sign-off's extraction.
+``make check-handoff`` passed on it at both corners.
+
+Release 1.0 differs from release 1.1 in three ways. Its Liberty views were
+written on the flow's nominal extraction at both corners, which gave the
+tile's views up to 59 ps too little clock-to-output at the slow corner and
+up to 23 ps too much at the fast corner, and the top's views were written
+the same way. It carried the flow's nominal SPEF (``6_final.spef``) and
+the flow's netlist without antenna diodes (``6_final.v``). Its LEF gave no
+antenna areas. The clock tree of release build 9 differs from that of
+release build 3, so the clock figures below must not be used with release
+1.0.
 
 2 Clocks
 ========
@@ -91,56 +96,66 @@ edge, ``aclk`` at x = 1,588.22 um and ``clk`` at x = 1,590.14 um.
 -------------------
 
 The table below gives the clock arrivals at the block's registers in the
-final layout of release build 3, with the sg13g2_buf_4 driver of the
+final layout of release build 9, with the sg13g2_buf_4 driver of the
 constraints at each clock pin and 5% derates. They come from the project's
-clock tree report on the flow's extraction, so they are estimates. The
-port budgets of section 3 count from the register nearest the mean
-arrival, which the sign-off run of release build 3 takes on its own
-extraction at 2.896 ns (``clk``) and 3.134 ns (``aclk``) at the slow
-corner and 1.256 and 1.297 ns at the fast corner.
+clock tree report, which in this build read sign-off's extraction of the
+final layout rather than the flow's. The port budgets of section 3 count
+from the register nearest the mean arrival, which the sign-off run of
+release build 9 takes on its own extraction at 2.718 ns (``clk``) and
+3.243 ns (``aclk``) at the slow corner and 1.197 and 1.301 ns at the fast
+corner.
 
 ================================== ========================= =========================
 sinks                              slow, max rise            fast, min rise
 ================================== ========================= =========================
-``clk`` registers (2,518)          2.684 to 3.743 ns,        1.109 to 1.665 ns,
-                                   mean 2.965 ns             mean 1.225 ns
-``aclk`` registers (164)           3.175 to 3.272 ns,        1.224 to 1.266 ns,
-                                   mean 3.236 ns             mean 1.251 ns
-``aclk`` mean against ``clk`` mean +0.271 ns                 +0.026 ns
-SRAM clock pins (8)                2.139 to 2.254 ns         0.888 to 0.973 ns
-tile clock pins (4)                1.669 to 1.735 ns         0.699 to 0.738 ns
+``clk`` registers (2,523)          2.604 to 3.262 ns,        1.078 to 1.483 ns,
+                                   mean 2.854 ns             mean 1.137 ns
+``aclk`` registers (164)           3.344 to 3.450 ns,        1.209 to 1.253 ns,
+                                   mean 3.405 ns             mean 1.236 ns
+``aclk`` mean against ``clk`` mean +0.551 ns                 +0.099 ns
+SRAM clock pins (8)                1.773 to 2.231 ns         0.749 to 1.032 ns
+tile clock pins (4)                1.602 to 1.706 ns         0.633 to 0.679 ns
 ================================== ========================= =========================
 
-The ``aclk`` registers see their clock 0.271 ns after the ``clk``
-registers at the slow corner, although the ``aclk`` tree is meant to be
-balanced to them (Cottontail-CMP block specification, section 12). With
-``aclk`` up to 0.2 ns late at its pin as well, the two arrive up to about
-0.5 ns apart.
+The SRAM clock pins lead the ``clk`` register mean by 0.809 ns at the
+slow corner and by 0.281 ns at the fast corner. At the slow corner the
+tile clock pins arrive 0.079 to 0.182 ns before their target of 1.785 ns,
+which is the ``clk`` register mean less the tile's max_clock_tree_path of
+1.069 ns.
+
+The ``aclk`` registers see their clock 0.551 ns after the ``clk``
+registers at the slow corner and 0.099 ns after them at the fast corner,
+although the ``aclk`` tree is meant to be balanced to them (Cottontail-CMP
+block specification, section 12). With ``aclk`` up to 0.2 ns late at its
+pin as well, the two arrive up to about 0.75 ns apart at the slow
+corner.
 
 The Liberty views give each clock pin's min_clock_tree_path and
 max_clock_tree_path as the earliest and the latest arrival at the top's
 own flip-flops (``views.tcl`` with ``VIEWS_CLOCK_TREE = registers``),
 taken in the session that writes each view: an ideal edge at each pin,
 without the driving cell of either clock pin, with the constraints' 5%
-derates, on the flow's extraction (the minimum with the early derate,
-the maximum with the late one). They are therefore estimates, and differ
-from the table above, which counts the clock pin's driver and gives late
-arrivals throughout. The SRAM clock pins, which
+derates, on sign-off's extraction of the final layout (the minimum with
+the early derate, the maximum with the late one). They differ from the
+table above, which counts the clock pin's driver and gives late arrivals
+throughout. The SRAM clock pins, which
 are clocked early on purpose, are left out, and so are the tiles'
 flip-flops, which lie behind the tiles' own views. OpenROAD's
-write_timing_model had written other values (for ``clk`` at the fast
-corner a maximum of 0.923 ns below a minimum of 1.066 ns, and a minimum
-near the SRAM clock pins), which the view script replaces. ``make
-check-handoff`` compares them with the routed top's own arrivals, measured
-again in a session of its own. The table below gives the rise values of
-release build 3.
+write_timing_model had written other values, which the view script
+replaces. In release build 3 they gave ``clk`` at the fast corner a
+maximum of 0.923 ns below a minimum of 1.066 ns, and a minimum near the
+SRAM clock pins. These values were not read again for release build 9.
+``make check-handoff`` compares the view's values with the routed top's
+own arrivals, measured again in a session of its own, and found them
+equal to within 0.1 ps in release build 9. The table below gives the rise values of
+release 1.1 (release build 9).
 
 ========= ============= ============= ============= ============= ===========
 pin       slow min      slow max      fast min      fast max      pin cap,
                                                                   slow
 ========= ============= ============= ============= ============= ===========
-``clk``   2.129 ns      3.380 ns      1.013 ns      1.726 ns      0.205 pF
-``aclk``  2.820 ns      3.214 ns      1.206 ns      1.379 ns      0.019 pF
+``clk``   2.056 ns      2.930 ns      0.995 ns      1.548 ns      0.219 pF
+``aclk``  2.970 ns      3.388 ns      1.192 ns      1.366 ns      0.021 pF
 ========= ============= ============= ============= ============= ===========
 
 3 Port budgets
@@ -243,26 +258,24 @@ simulation starts in shift mode.
 
 Every flop of the block is a scan flop, and no chain mixes the two clocks.
 The chains shift at 40 ns with both clocks in phase. The table below gives
-their lengths in release build 3. The top's chains are those of the scan
+their lengths in release build 9. The top's chains are those of the scan
 trace of its final layout, and the tile's chains were traced in the final
 netlists of the top and the tile by the chain trace of the scan shift
 simulation, which agrees on the top's chains. The scan shift simulation
-passed on the final netlists of both levels of release build 3.
+passed on the final netlists of both levels of release build 9.
 
 ========= ======== ========================= =================================
 chain     clock    flops                     contents
 ========= ======== ========================= =================================
-0         ``clk``  419                       ``clk`` flops of the top
-1, 2      ``clk``  420 each                  ``clk`` flops of the top
-3         ``clk``  419                       ``clk`` flops of the top
-4, 5      ``clk``  420 each                  ``clk`` flops of the top
+0, 2, 4   ``clk``  420 each                  ``clk`` flops of the top
+1, 3, 5   ``clk``  421 each                  ``clk`` flops of the top
 6         ``aclk`` 164                       ``aclk`` flops of the top
 7 + 2i    ``clk``  208                       first chain of tile i (0 to 3)
 8 + 2i    ``clk``  208                       second chain of tile i
 ========= ======== ========================= =================================
 
-The chains hold 4,346 flops in all, 2,682 in the top and 416 in each tile.
-The longest chain is 420 flops.
+The chains hold 4,351 flops in all, 2,687 in the top and 416 in each tile.
+The longest chain is 421 flops.
 
 6 Power
 =======
@@ -271,7 +284,7 @@ The longest chain is 420 flops.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south.
-The table below gives them from the hand-off LEF of release build 3.
+The table below gives them from the hand-off LEF of release build 9.
 
 ====== ========== ======= ======== ============== ===============================
 net    layer      width   pitch    first strap    straps
@@ -284,7 +297,7 @@ VSS    TopMetal1  4 um    50.4 um  x = 10.88 um   51 west of the notch, 12 above
 ====== ========== ======= ======== ============== ===============================
 
 TopMetal2 holds no shape of the block (checked on the GDS of release
-build 3), and the chip's own TopMetal2 grid crosses the straps and feeds them
+build 9), and the chip's own TopMetal2 grid crosses the straps and feeds them
 through TopVia2. The kit's rule TM2.bR requires 5.0 um between TopMetal2
 lines where one of them is wider than 5.0 um and they run in parallel for
 more than 50 um. TM2.bR is a recommended rule, which the kit's deck checks
@@ -302,13 +315,14 @@ analysis puts ideal supplies on every TopMetal1 strap, so the 3% counts
 from the straps, and the specification leaves no share to the chip's grid.
 Any drop in the chip's grid above the straps comes on top of the figures
 in the table below, which the IR split check gave on the sign-off runs of
-release build 3 at the typical corner (1.20 V).
+release build 9 at the typical corner (1.20 V). Each total is summed
+before rounding.
 
 ====== ========== ========== ========== ==========
 rail   tile       top        total      limit
 ====== ========== ========== ========== ==========
-VDD    0.044%     0.059%     0.103%     3.0%
-VSS    0.032%     0.050%     0.082%     3.0%
+VDD    0.044%     0.058%     0.102%     3.0%
+VSS    0.032%     0.038%     0.071%     3.0%
 ====== ========== ========== ========== ==========
 
 7 Outline and notch
@@ -326,10 +340,11 @@ flow's own GDS, which sign-off reads, carries the whole 3,180 x 1,060 um
 rectangle, and ``make handoff`` replaces it (``scripts/handoff_gds.py``,
 which fails if any shape of the block reaches into the notch beyond the
 overhang below, or if the copy differs from the flow's GDS in anything
-but the boundary). NWell and pSD of the cells in the last column reach up
-to 0.24 um (pSD 0.07 um) into the notch along x = 2,544 um, so the
-chip's shapes in the notch must keep the kit's well and implant spacing
-from that edge.
+but the boundary). NWell and pSD of the cells in the last column reach
+into the notch along x = 2,544 um, by no more than 0.24 um in the hand-off
+GDS of release build 9. The pSD reach of 0.07 um is release build 3's
+figure and was not measured again. The chip's shapes in the notch must
+keep the kit's well and implant spacing from that edge.
 
 7.1 Antenna areas
 -----------------
@@ -341,10 +356,26 @@ and the diffusion area of every cell output and antenna diode there
 check and repair must use them on the nets that reach the block. The
 areas leave out the block's own metal between a pin and its gates, which
 added a cumulative ratio of about 5 to 40 at the tile's inputs in the
-strict antenna check of release build 3's top, so the chip's repair
-should keep a margin on the block's inputs. The four address inputs
-``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` reach no gate and carry
-no area.
+strict antenna check of release build 3's top (not measured again for
+release build 9), so the chip's repair should keep a margin on the
+block's inputs. The four address inputs ``s_axi_araddr[1:0]`` and
+``s_axi_awaddr[1:0]`` reach no gate and carry no area.
+
+Sign-off's own antenna check found no net over a rule at either level of
+release build 9. The project's strict antenna check of the top GDS
+failed in the same build, so ``make signoff`` ended in an error. The check
+marked 18 gate shapes against the rule's cumulative ratio of 200 and
+tolerates up to 220. Fourteen shapes lie within 220. The other four are
+two shapes each of two SRAM address inputs, ``A_ADDR[6]`` of ``u_sram2``
+and of ``u_sram4``, whose gates lie inside the SRAMs. The table below
+gives them.
+
+============ ============== ======================== ================
+SRAM         input          gate at                  cumulative ratio
+============ ============== ======================== ================
+``u_sram2``  ``A_ADDR[6]``  (936.80, 358.52) um      222.5
+``u_sram4``  ``A_ADDR[6]``  (1553.29, 354.29) um     254.3
+============ ============== ======================== ================
 
 7.2 Pins
 --------

@@ -455,7 +455,7 @@ even gate, which sees the clock early (section 12), too late.
 The lane count L is the number of multipliers in a tile. The plan's rule
 keeps L = 8 unless the tile at L = 8 lies much further from its planned
 13,000 cells than a tile at L = 4 would. The table below gives the counts
-of the synthesis of each level (tile runs, run 5, and top runs, run 22).
+of the synthesis of each level (tile runs, run 5, and top runs, run 28).
 The third column leaves out buffers, and for the tile its six tie cells
 as well. The top's counts leave out its eight SRAMs and four tiles.
 
@@ -465,7 +465,7 @@ level               cells        without       note
 =================== ============ ============= ===========================
 tile, L = 8         8,490        8,232         416 flops
 tile, L = 4         about 4,600  --            estimate from the unit areas
-top, without tiles  18,589       17,940        2,682 flops
+top, without tiles  18,469       17,762        2,687 flops
 =================== ============ ============= ===========================
 
 The estimate for L = 4 keeps four of the eight multipliers (6,100 um2
