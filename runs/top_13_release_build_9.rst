@@ -25,9 +25,9 @@ timing (``--only parasitics,timing,...``), found the drift elsewhere.
      - sign-off after it
    * - x1: round as in release build 5, but the nets with extended
        points not routed again
-     - 1 port register moved, 2 slow stages buffered, 2 pin swaps in the
-       feeder's frame counters; 66 nets routed again, none for extended
-       points
+     - 1 port register moved, 2 slow stages buffered, 6 pin swaps (the
+       first two on the paths into the feeder's counters); 66 nets routed
+       again, none for extended points
      - start -0.003 ns (sign-off: -0.0056 ns), end +0.151 ns
      - setup **-0.101 ns** (``coef_ready`` to
        ``u_feeder/frame_count[15]``, 4 endpoints); DRC and LVS passed
@@ -41,11 +41,12 @@ timing (``--only parasitics,timing,...``), found the drift elsewhere.
 The detailed router read the 3,145 extended points of that layout without
 the DRT-1010 stop of top run 20 and routed the changed nets in 59 s with no
 violation left, and sign-off's DRC (3 of 3) and LVS (11 of 11) passed on
-trial x1's layout. What moved setup between a round's estimate and the
-next extraction was the resizer's pin swaps: a swap moves a pin to another
-net, and the networks read from the extraction stay with the pins that
-they were read for, so the resizer timed the swapped nets with wires
-missing. In x1 it took the worst path from -0.003 to +0.014 ns by two
+trial x1's layout. By these two trials, what moved setup between a
+round's estimate and the next extraction was the resizer's pin swaps. A
+swap moves a pin to another net, and the networks read from the
+extraction most likely stay with the pins that they were read for (this
+was not traced inside the tool), so the resizer timed the swapped nets
+with wires missing. In x1 it took the worst path from -0.003 to +0.014 ns by two
 swaps in the feeder's counters, which sign-off then read 0.10 ns worse.
 Without swaps (x2) the estimate and the extraction agreed within 2 ps, and
 sizing alone could not mend the counters' paths.
@@ -66,7 +67,7 @@ release build 6 and the others after the stops of section 2.
   paths from ``pixel_first`` and ``coef_ready`` through the 16-bit
   saturating increments of the error and frame counters were the worst of
   release build 5 (-0.0056 ns at ``missing_last_count[5]``, +0.0002 ns at
-  ``frame_count[15]``, eleven of the 25 worst endpoints) and of both
+  ``frame_count[15]``, twelve of the 25 worst endpoints) and of both
   trials. The counters now count events registered one ``clk`` edge
   earlier, so a count changes one edge after its flag (interface 3.5 and
   3.6). Bench 12 of 12, coverage and mutants passed on the changed RTL
