@@ -311,7 +311,7 @@ The findings are listed in the table below.
      - Events at consecutive edges, and saturation at 0xFFFF with an event pending. N events give exactly N counts, and the count stops at 0xFFFF. No fault was found, but no bench run reaches saturation or the wrap of ``FRAME_COUNT``, before or after the change.
      - minor
      - Add a burst of more than 65,535 stray beats to a bench run, or a directed check of the feeder from forced counts.
-     - none in the bench. The model's own tests check saturation and the wrap
+     - bench run ``frames``, which sends one stray beat at every edge until the STRAY_BEAT count has passed 0xFFFF by 1,024 beats and reads ERROR_COUNT1 throughout. It fails on the bad input ``bench_count_wraps.sh``, whose counts wrap. The other three counts and the wrap of ``FRAME_COUNT`` are checked by the model's own tests only
    * - R5-3
      - A ``FRAME_COUNT`` or ``ERROR_COUNT`` read at the event. The register file reads the counts directly, and ``aclk`` is derived from ``clk`` and timed with it, so a read sees every event up to the ``aclk`` edge that accepts it less one ``clk`` edge. A flag seen in one read has its count in the next. No fault was found.
      - note

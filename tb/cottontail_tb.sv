@@ -1574,6 +1574,76 @@ module cottontail_tb;
     restore_weights();
   endtask
 
+  // One stray beat at every edge takes the STRAY_BEAT count to 0xFFFF with
+  // an event pending, and 1,024 more follow. ERROR_COUNT1 is polled from 256
+  // beats before saturation, and a read requested after the saturating beat
+  // was accepted must give 0xFFFF.
+  task automatic stray_burst();
+    int          burst_first;
+    int          saturate_beat;
+    int          burst_end;
+    int          rising_reads;
+    int          saturated_reads;
+    int          requested;
+    bit          saturated;
+    logic [15:0] previous;
+    logic [31:0] value;
+
+    // flags cleared first
+    write_expect(ERROR_FLAGS, 32'hF, 4'hF, OKAY, "ERROR_FLAGS clear before the stray burst");
+    model_flags = 4'h0;
+    check_status_model("before the stray burst");
+
+    burst_first   = beats_sent;
+    saturate_beat = burst_first + 65535 - model_count[STRAY_BEAT];
+    burst_end     = saturate_beat + 1024;
+    for (int beat = burst_first; beat < burst_end; beat++)
+      queue_raw(1'b0, 1'($urandom), 48'({$urandom, $urandom}));
+
+    // count polls
+    wait_beats(saturate_beat - 256, "stray burst");
+    previous        = '0;
+    rising_reads    = 0;
+    saturated_reads = 0;
+    while (source_beat.size() != 0) begin
+      requested = beats_sent;
+      saturated = requested >= saturate_beat;
+      read_value(ERROR_COUNT1, value, "stray burst");
+      if (value[31:16] != 16'(model_count[MISSING_LAST]))
+        fail($sformatf("stray burst: MISSING_LAST count is %h, expected %h", value[31:16],
+                       16'(model_count[MISSING_LAST])));
+      if (saturated && value[15:0] != 16'hFFFF)
+        fail($sformatf("stray burst: STRAY_BEAT count is %h, read %0d beats after the one that saturates it",
+                       value[15:0], requested - saturate_beat));
+      else if (value[15:0] < previous)
+        fail($sformatf("stray burst: STRAY_BEAT count fell from %h to %h", previous, value[15:0]));
+      previous = value[15:0];
+      if (!saturated)
+        rising_reads++;
+      else if (source_beat.size() != 0)
+        saturated_reads++;
+    end
+    if (rising_reads == 0 || saturated_reads < 16)
+      fail($sformatf("stray burst: %0d reads before saturation and %0d after it, during the burst",
+                     rising_reads, saturated_reads));
+    wait_sent("stray burst");
+    wait_cycles(20);
+    if (model_count[STRAY_BEAT] != 16'hFFFF)
+      fail($sformatf("stray burst: the bench model counts %0d stray beats", model_count[STRAY_BEAT]));
+    check_status_model("after the stray burst");
+    note($sformatf("stray burst of %0d beats, ERROR_COUNT1 read %0d times before 0xFFFF and %0d after",
+                   burst_end - burst_first, rising_reads, saturated_reads));
+
+    // flag at a saturated count
+    write_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, 4'hF, OKAY, "STRAY_BEAT clear at 0xFFFF");
+    model_flags[STRAY_BEAT] = 1'b0;
+    check_status_model("after the STRAY_BEAT clear at 0xFFFF");
+    queue_raw(1'b0, 1'b0, 48'({$urandom, $urandom}));
+    wait_sent("stray beat at 0xFFFF");
+    wait_cycles(20);
+    check_status_model("after a stray beat at 0xFFFF");
+  endtask
+
   task automatic test_frames();
     logic [31:0] flags;
     int          last_frame;
@@ -1609,6 +1679,9 @@ module cottontail_tb;
     // weight access after an abandoning odd beat
     abandon_access_sweep();
     check_status_model("after the abandon sweep");
+
+    // STRAY_BEAT count saturation
+    stray_burst();
     set_run(1'b1);
 
     // last frame, then without pixel_last

@@ -188,6 +188,7 @@ SIM_BENCH_RUNS     = $(shell $(SIM_PYTHON) -c 'import json, sys; \
 # Runs that must fail on each case, and cases known to pass them
 SIM_BENCH_FAILS_bench_abandon_release = test=frames
 SIM_BENCH_FAILS_bench_access_unstable = test=axi
+SIM_BENCH_FAILS_bench_count_wraps     = test=frames
 SIM_BENCH_FAILS_bench_flags_unreset   = test=resets,seed=2
 SIM_BENCH_FAILS_bench_leading_twelve  = test=corners
 SIM_BENCH_FAILS_bench_write_late      = test=axi
