@@ -19,6 +19,10 @@
 #       unreadable report, a report without the deck's categories, any
 #       marker other than a cumulative metal ratio (Ant.b), and a
 #       cumulative ratio above L.
+#   check_antenna.py points LYRDB OUT
+#       writes one line "x y" in um for each marked gate shape, after a
+#       header that gives their count, for the ECO's diodes; fails as
+#       report does on a report that can't be read.
 
 import argparse
 import re
@@ -126,6 +130,16 @@ def check_report(path, limit):
     return 0
 
 
+def write_points(path, target):
+    gates = sorted({box for _category, box, _tags in read_report(path)})
+    with open(target, "w") as stream:
+        stream.write(f"# {len(gates)} gate shapes marked in {path}\n")
+        for x, y in gates:
+            stream.write(f"{x:.3f} {y:.3f}\n")
+    print(f"PASS  points: {len(gates)} gate shapes written to {target}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -135,10 +149,15 @@ def main():
     report = commands.add_parser("report")
     report.add_argument("--limit", type=float, default=200.0)
     report.add_argument("lyrdb")
+    points = commands.add_parser("points")
+    points.add_argument("lyrdb")
+    points.add_argument("target")
     arguments = parser.parse_args()
     if arguments.command == "deck":
         write_deck(arguments.source, arguments.target)
         return 0
+    if arguments.command == "points":
+        return write_points(arguments.lyrdb, arguments.target)
     return check_report(arguments.lyrdb, arguments.limit)
 
 

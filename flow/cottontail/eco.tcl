@@ -90,9 +90,19 @@ lassign [eco_clock_state] clock_slew port_skew
 puts [format "eco: slowest register clock edge %.3f ns, port register %.3f ns from its clock's mean" \
     $clock_slew $port_skew]
 lassign [worst_slacks] setup_slow setup_fast tns hold_fast hold_slow
-if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_fast >= 0 && $hold_slow >= 0
+set clean [expr {$setup_slow >= 0 && $setup_fast >= 0 && $hold_fast >= 0 && $hold_slow >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && $clock_slew <= $::env(ECO_CLEAN_CLOCK_SLEW) && $port_skew <= $::env(ECO_CLEAN_PORT_SKEW)} {
+    && $clock_slew <= $::env(ECO_CLEAN_CLOCK_SLEW) && $port_skew <= $::env(ECO_CLEAN_PORT_SKEW)}]
+
+# Gates that the strict antenna deck marked on the layout before the round,
+# given to the last round only
+set antenna_points {}
+if {[info exists ::env(ECO_ANTENNA_POINTS)] && $::env(ECO_ANTENNA_POINTS) ne ""} {
+    set antenna_points [eco_antenna_points $::env(ECO_ANTENNA_POINTS)]
+    puts "eco: [llength $antenna_points] gate shapes marked by the strict antenna deck"
+}
+
+if {$clean && [llength $antenna_points] == 0} {
     puts "eco: clean by the extraction, written unchanged"
     set stream [open $::env(REPORTS_DIR)/7_eco.rpt w]
     puts $stream $before
@@ -102,6 +112,9 @@ if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_fast >= 0 && $hold_slow >= 0
     write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
     file copy -force $eco_dir/6_1_fill.sdc $eco_dir/5_route.sdc
     exit
+}
+if {$clean} {
+    puts "eco: clean by the extraction, so only antenna diodes are added"
 }
 
 # ===========================================================================
@@ -146,140 +159,144 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock buffers, clock leaves and drivers of long nets, judged on
-# sign-off's extraction (eco_fixes.tcl): a clock buffer legalized into
-# another strip than its driver and loads moves back, a clock leaf's loads with slow edges in a second strip,
-# or far from the leaf buffer, get a buffer of their own, port registers
-# far from their clock's mean arrival move to a leaf nearer it, and pins
-# over their limits, or logic-cell pins over the tighter ones given here,
-# are mended at their net's driver.
-eco_strip_bounds
+set antenna_diodes [eco_antenna_diodes $antenna_points]
 set moved [dict create]
-set fresh {}
-foreach inst [eco_clock_buffer_strips] {
-    dict set moved [$inst getName] 1
-    lappend fresh $inst
-}
-lappend fresh {*}[eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150]
-eco_port_skew $::env(ECO_PORT_SKEW) 400 $fresh
-eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8 \
-    $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_CELLS)
 
-# The edited nets are routed before the resizer reads their routes, which
-# it can't find otherwise (GRT-0703).
-global_route -end_incremental
-global_route -start_incremental
+if {!$clean} {
+    # Clock buffers, clock leaves and drivers of long nets, judged on
+    # sign-off's extraction (eco_fixes.tcl): a clock buffer legalized into
+    # another strip than its driver and loads moves back, a clock leaf's loads with slow edges in a second strip,
+    # or far from the leaf buffer, get a buffer of their own, port registers
+    # far from their clock's mean arrival move to a leaf nearer it, and pins
+    # over their limits, or logic-cell pins over the tighter ones given here,
+    # are mended at their net's driver.
+    eco_strip_bounds
+    set fresh {}
+    foreach inst [eco_clock_buffer_strips] {
+        dict set moved [$inst getName] 1
+        lappend fresh $inst
+    }
+    lappend fresh {*}[eco_split_clock_leaves sg13g2_buf_16 $::env(ECO_CLOCK_SLEW) 150]
+    eco_port_skew $::env(ECO_PORT_SKEW) 400 $fresh
+    eco_buffer_drivers $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_CAP) sg13g2_buf_8 \
+        $::env(ECO_MACRO_CAP) $::env(ECO_MACRO_CELLS)
 
-# The extraction of a changed net no longer holds: its driver pin would
-# keep the old net's load. Changed nets are estimated from placement. The
-# parasitics source is left unset, as read_spef leaves it: with it set to
-# placement, repair_timing stopped on the global router's routes of the
-# cells that it resized (GRT-0703), and with detailed_routing, repair_design
-# on a tree from global routes (RSZ-0074). Unset, the resizer does not
-# rebuffer (RSZ-0075) and does not estimate what it changes, which the
-# second round's extraction then shows.
-#
-# When no net has new connections, cells were only sized up or moved, and
-# estimate_parasitic_net then crashed before the resizer had been started
-# (signal 11 in est::computeAverageCutResistance: third round of release
-# build 2, where one buffer was sized up and none inserted; a clock buffer
-# moved alone gave the same), since the estimator takes its block only
-# when the resizer starts. Such a round estimates its changed nets after
-# repair_design has started the resizer; the rounds that inserted buffers
-# estimated their nets at once without fault.
-set connected 0
-set changed {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $start_terms $name] || [dict get $start_terms $name] ne [net_terms $net]} {
-        set connected 1
-    }
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
-    lappend changed $net
-}
-proc estimate_changed {nets} {
-    foreach net $nets {
-        est::estimate_parasitic_net [eco_sta_net $net]
-    }
-    puts "eco: [llength $nets] changed nets estimated from placement"
-}
-# It is the inserted buffers that start the estimator, not the new
-# connections: the fifth round of release build 4 moved two port
-# registers between leaves and inserted nothing, and crashed in the same
-# place. Without a new cell the changed nets wait for repair_design.
-set inserted 0
-foreach inst [$block getInsts] {
-    if {![dict exists $start_masters [$inst getName]]} {
-        set inserted 1
-        break
-    }
-}
-set estimate_now [expr {$connected && $inserted}]
-if {$estimate_now} {
-    estimate_changed $changed
-} elseif {[llength $changed] > 0} {
-    puts "eco: no cell was inserted; the [llength $changed] changed nets are estimated after repair_design"
-} else {
-    puts "eco: no net has new connections or moved pins, so every net keeps its extraction"
-}
-summary edited
-report_check_types -max_slew -max_capacitance -violators -digits 3
+    # The edited nets are routed before the resizer reads their routes, which
+    # it can't find otherwise (GRT-0703).
+    global_route -end_incremental
+    global_route -start_incremental
 
-# Slew and capacitance first, then setup, then hold with the flow's margin.
-# Rebuffer chains are removed as in the tree stage.
-source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-if {!$estimate_now && [llength $changed] > 0} {
-    estimate_changed $changed
-    summary moved
-}
-# The resizer only sizes cells here. A pin swap, a cloned gate or a removed
-# buffer moves pins between nets, and the extraction's networks stay with
-# the pins that they were read for, so the resizer timed such a change with
-# wires missing: on release build 5's final layout it took the worst path
-# from -0.003 to +0.014 ns by two pin swaps in the feeder's frame counters
-# and read +0.151 ns in all, and sign-off's extraction of the result read
-# -0.101 ns on the same counters (trial x1). Between each round's estimate
-# and the next extraction of release build 5, setup had moved by -0.09 to
-# -0.25 ns, with 9 to 25 pin swaps a round.
-set ::eco_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-# The resizer's rebuffering builds its trees from global routes, and in
-# the fourth round of release build 4, whose input needed no edit, it
-# stopped on one that it found incomplete (RSZ-0074, 'failed to build tree
-# from global routes', on u_tree/g_first[0].u_add_east/_0533_). The repair
-# then runs again without rebuffering, and the round's log says so.
-proc repair_setup {} {
-    func_mode
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -verbose} message]} {
-        if {![string match "*RSZ-0074*" $message]} {
-            error $message
+    # The extraction of a changed net no longer holds: its driver pin would
+    # keep the old net's load. Changed nets are estimated from placement. The
+    # parasitics source is left unset, as read_spef leaves it: with it set to
+    # placement, repair_timing stopped on the global router's routes of the
+    # cells that it resized (GRT-0703), and with detailed_routing, repair_design
+    # on a tree from global routes (RSZ-0074). Unset, the resizer does not
+    # rebuffer (RSZ-0075) and does not estimate what it changes, which the
+    # second round's extraction then shows.
+    #
+    # When no net has new connections, cells were only sized up or moved, and
+    # estimate_parasitic_net then crashed before the resizer had been started
+    # (signal 11 in est::computeAverageCutResistance: third round of release
+    # build 2, where one buffer was sized up and none inserted; a clock buffer
+    # moved alone gave the same), since the estimator takes its block only
+    # when the resizer starts. Such a round estimates its changed nets after
+    # repair_design has started the resizer; the rounds that inserted buffers
+    # estimated their nets at once without fault.
+    set connected 0
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $start_terms $name] || [dict get $start_terms $name] ne [net_terms $net]} {
+            set connected 1
         }
-        puts "eco: setup repair stopped in rebuffering ($message); repaired again without rebuffering"
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -skip_buffering -verbose
+        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+        lappend changed $net
     }
-    flow_mode
-}
-repair_setup
-remove_chains
-
-# Slow stages that the resizer left on paths under the margin get a
-# buffer (eco_fixes.tcl); their nets are estimated, and the resizer then
-# sizes the new buffers.
-func_mode
-set stages [eco_buffer_slow_stages $::env(ECO_SETUP_MARGIN) $::env(ECO_STAGE_SLEW) sg13g2_buf_8]
-flow_mode
-if {[llength $stages] > 0} {
-    foreach buffer $stages {
-        foreach pin {A X} {
-            est::estimate_parasitic_net [eco_sta_net [[$buffer findITerm $pin] getNet]]
+    proc estimate_changed {nets} {
+        foreach net $nets {
+            est::estimate_parasitic_net [eco_sta_net $net]
+        }
+        puts "eco: [llength $nets] changed nets estimated from placement"
+    }
+    # It is the inserted buffers that start the estimator, not the new
+    # connections: the fifth round of release build 4 moved two port
+    # registers between leaves and inserted nothing, and crashed in the same
+    # place. Without a new cell the changed nets wait for repair_design.
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_masters [$inst getName]]} {
+            set inserted 1
+            break
         }
     }
-    summary stages
+    set estimate_now [expr {$connected && $inserted}]
+    if {$estimate_now} {
+        estimate_changed $changed
+    } elseif {[llength $changed] > 0} {
+        puts "eco: no cell was inserted; the [llength $changed] changed nets are estimated after repair_design"
+    } else {
+        puts "eco: no net has new connections or moved pins, so every net keeps its extraction"
+    }
+    summary edited
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+
+    # Slew and capacitance first, then setup, then hold with the flow's margin.
+    # Rebuffer chains are removed as in the tree stage.
+    source [file join [file dirname [info script]] .. scripts rebuffer_chains.tcl]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    if {!$estimate_now && [llength $changed] > 0} {
+        estimate_changed $changed
+        summary moved
+    }
+    # The resizer only sizes cells here. A pin swap, a cloned gate or a removed
+    # buffer moves pins between nets, and the extraction's networks stay with
+    # the pins that they were read for, so the resizer timed such a change with
+    # wires missing: on release build 5's final layout it took the worst path
+    # from -0.003 to +0.014 ns by two pin swaps in the feeder's frame counters
+    # and read +0.151 ns in all, and sign-off's extraction of the result read
+    # -0.101 ns on the same counters (trial x1). Between each round's estimate
+    # and the next extraction of release build 5, setup had moved by -0.09 to
+    # -0.25 ns, with 9 to 25 pin swaps a round.
+    set ::eco_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+    # The resizer's rebuffering builds its trees from global routes, and in
+    # the fourth round of release build 4, whose input needed no edit, it
+    # stopped on one that it found incomplete (RSZ-0074, 'failed to build tree
+    # from global routes', on u_tree/g_first[0].u_add_east/_0533_). The repair
+    # then runs again without rebuffering, and the round's log says so.
+    proc repair_setup {} {
+        func_mode
+        if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -verbose} message]} {
+            if {![string match "*RSZ-0074*" $message]} {
+                error $message
+            }
+            puts "eco: setup repair stopped in rebuffering ($message); repaired again without rebuffering"
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::eco_repair_flags -skip_buffering -verbose
+        }
+        flow_mode
+    }
     repair_setup
     remove_chains
+
+    # Slow stages that the resizer left on paths under the margin get a
+    # buffer (eco_fixes.tcl); their nets are estimated, and the resizer then
+    # sizes the new buffers.
+    func_mode
+    set stages [eco_buffer_slow_stages $::env(ECO_SETUP_MARGIN) $::env(ECO_STAGE_SLEW) sg13g2_buf_8]
+    flow_mode
+    if {[llength $stages] > 0} {
+        foreach buffer $stages {
+            foreach pin {A X} {
+                est::estimate_parasitic_net [eco_sta_net [[$buffer findITerm $pin] getNet]]
+            }
+        }
+        summary stages
+        repair_setup
+        remove_chains
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move.
 set locked {}
@@ -399,6 +416,7 @@ set stream [open $::env(REPORTS_DIR)/7_eco.rpt w]
 puts $stream $before
 puts $stream $after
 puts $stream "eco: $added cells added, $removed removed, $resized resized, $rerouted nets routed again"
+puts $stream "eco: $antenna_diodes antenna diodes added for [llength $antenna_points] marked gate shapes"
 close $stream
 
 write_db $eco_dir/6_1_fill.odb

@@ -753,3 +753,85 @@ proc eco_buffer_slow_stages {margin_ns slew_ns buffer_cell} {
     puts "eco: [llength $added] slow stages of [llength $paths] paths under $margin_ns ns buffered"
     return $added
 }
+
+# ===========================================================================
+# Antenna diodes
+# ===========================================================================
+
+# Gate shapes that the strict antenna deck marked on the layout before the
+# round, one "x y" line in um each after a header that gives their count
+# (check_antenna.py points). An empty list needs the header too, so that a
+# missing or cut file stops the round.
+proc eco_antenna_points {path} {
+    set stream [open $path r]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    if {![regexp {^# (\d+) gate shapes marked} [lindex $lines 0] -> count]} {
+        error "eco_fixes: $path does not begin with the count of marked gate shapes"
+    }
+    set points {}
+    foreach line [lrange $lines 1 end] {
+        if {[scan $line "%f %f" x y] != 2} {
+            error "eco_fixes: unparsed line '$line' in $path"
+        }
+        lappend points [list $x $y]
+    }
+    if {[llength $points] != $count} {
+        error "eco_fixes: $path gives $count gate shapes and lists [llength $points]"
+    }
+    return $points
+}
+
+# The flow's antenna checker counts an output's diffusion for the whole
+# net, and the strict deck only where the layers up to the checked one
+# join it, so a gate that the router joins to its driver on a high layer
+# alone passes the flow and fails the deck (on a trial route from release
+# build 9's clock tree, the A_N input of a NAND in the even SRAM row's
+# logic at a cumulative ratio of 255.5, where OpenROAD's checker read
+# 128.7). Each input net of a marked cell gets a diode beside the cell,
+# which the router joins to the gate on the lowest layers. A mark inside
+# a macro or outside every cell is reported and left to the final check.
+proc eco_antenna_diodes {points} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set cells [dict create]
+    foreach point $points {
+        lassign $point x y
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set found NULL
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set found $inst
+                break
+            }
+        }
+        if {$found eq "NULL"} {
+            puts "eco: antenna mark at ($point) um lies in no cell and is not mended"
+        } elseif {[$found isBlock]} {
+            puts "eco: antenna mark at ($point) um lies in [$found getName] and is not mended"
+        } else {
+            dict set cells [$found getName] $found
+        }
+    }
+    set added 0
+    dict for {name inst} $cells {
+        lassign [$inst getLocation] x y
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $master "eco_antenna_[file tail $::env(ECO_RESULTS)]_$added"]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr added
+            puts "eco: antenna diode [$diode getName] on [$net getName] beside $name ([[$inst getMaster] getName])"
+        }
+    }
+    puts "eco: [llength $points] antenna marks, [dict size $cells] cells, $added diodes added"
+    return $added
+}

@@ -90,13 +90,15 @@ TOP_FINAL_RUN     = $(TOP_RUN) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 # The ECO reads the sign-off command's extraction of the layout before it.
 TOP_ECO_SIGNOFF ?= $(TOP_ROOT)/build/signoff/cottontail-eco
 
-# One round: variant, the variant that it repairs
+# One round: variant, the variant that it repairs, and the file of gates
+# that the strict antenna deck marked on that one (last round only)
 TOP_ECO_ROUND = \
 	rm -rf $(TOP_ECO_RESULTS)/$(1) && \
 	cd $(TOP_ROOT) && signoff run signoff/cottontail.toml --only parasitics \
 	    -D work=$(TOP_WORK) -D layout=$(2) --out $(TOP_ECO_SIGNOFF)-$(1) && \
 	$(TOP_RUN) FLOW_VARIANT=$(2) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1) \
-	    ECO_RESULTS=$(TOP_ECO_RESULTS)/$(1) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-$(1)/parasitics && \
+	    ECO_RESULTS=$(TOP_ECO_RESULTS)/$(1) ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)-$(1)/parasitics \
+	    ECO_ANTENNA_POINTS=$(3) && \
 	$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
 
 # Each round's last file stands for it, so that a later target does not
@@ -115,8 +117,23 @@ $(TOP_ECO_RESULTS)/eco3/6_final.odb: $(TOP_ECO_RESULTS)/eco2/6_final.odb
 $(TOP_ECO_RESULTS)/eco4/6_final.odb: $(TOP_ECO_RESULTS)/eco3/6_final.odb
 	$(call TOP_ECO_ROUND,eco4,eco3)
 
+# The flow's antenna checker passes gates that the project's strict copy
+# of the kit's deck marks (scripts/checks.mk), one or two nets a build, a
+# different one each time. The last round reads that deck's marks on the
+# fourth round's GDS and puts diodes beside the marked gates. Its own
+# edits are checked by the final antenna check only.
+TOP_ECO_ANTENNA = $(TOP_ECO_RESULTS)/eco4/antenna
+
 $(TOP_FINAL)/6_final.gds: $(TOP_ECO_RESULTS)/eco4/6_final.odb
-	$(call TOP_ECO_ROUND,$(TOP_FINAL_VARIANT),eco4)
+	$(TOP_FLOW) FLOW_VARIANT=eco4 do-gds
+	$(MAKE) --no-print-directory check-antenna-deck
+	rm -rf $(TOP_ECO_ANTENNA) && mkdir -p $(TOP_ECO_ANTENNA)
+	$(CHECK_KLAYOUT) -b -r $(CHECK_ANTENNA_DECK) -rd input=$(TOP_ECO_RESULTS)/eco4/6_final.gds \
+	    -rd topcell=cottontail -rd report=$(TOP_ECO_ANTENNA)/marks.lyrdb -rd threads=$(TOP_NUM_CORES) \
+	    > $(TOP_ECO_ANTENNA)/klayout.log 2>&1
+	$(PYTHON) $(TOP_ROOT)/scripts/check_antenna.py points $(TOP_ECO_ANTENNA)/marks.lyrdb \
+	    $(TOP_ECO_ANTENNA)/points.txt
+	$(call TOP_ECO_ROUND,$(TOP_FINAL_VARIANT),eco4,$(TOP_ECO_ANTENNA)/points.txt)
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
 
 top-scan: top-eco
