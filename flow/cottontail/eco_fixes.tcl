@@ -782,15 +782,15 @@ proc eco_antenna_points {path} {
     return $points
 }
 
-# The flow's antenna checker counts an output's diffusion for the whole
-# net, and the strict deck only where the layers up to the checked one
-# join it, so a gate that the router joins to its driver on a high layer
-# alone passes the flow and fails the deck (on a trial route from release
-# build 9's clock tree, the A_N input of a NAND in the even SRAM row's
-# logic at a cumulative ratio of 255.5, where OpenROAD's checker read
-# 128.7). Each input net of a marked cell gets a diode beside the cell,
-# which the router joins to the gate on the lowest layers. A mark inside
-# a macro or outside every cell is reported and left to the final check.
+# The flow's antenna checker and the strict deck can read different ratios
+# for one gate. On a trial route from release build 9's clock tree, the
+# deck marked the A_N input of a NAND in the even SRAM row's logic at a
+# cumulative ratio of 255.5 from Metal4 up, where OpenROAD's checker read
+# 128.7 at Metal4 against 200 and counted the driver's diffusion from
+# Metal5 on. The difference was not traced. Each input net of a
+# marked cell gets a diode beside the cell, which the router joins to the
+# gate on the lowest layers. A mark inside a macro or outside every cell is
+# reported and left to the final check.
 proc eco_antenna_diodes {points} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
