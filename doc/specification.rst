@@ -455,7 +455,7 @@ even gate, which sees the clock early (section 12), too late.
 The lane count L is the number of multipliers in a tile. The plan's rule
 keeps L = 8 unless the tile at L = 8 lies much further from its planned
 13,000 cells than a tile at L = 4 would. The table below gives the counts
-of the synthesis of each level (tile runs, run 5, and top runs, run 28).
+of the synthesis of each level (tile runs, run 5, and top runs, run 30).
 The third column leaves out buffers, and for the tile its six tie cells
 as well. The top's counts leave out its eight SRAMs and four tiles.
 

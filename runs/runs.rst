@@ -372,3 +372,43 @@ with the record that describes it.
      - 0
      - 464,704 um2
      - top_13_release_build_9
+   * - tile 12
+     - c43d709, make signoff
+     - GDS (release build 3's layout), views, sign-off (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_14_release_build_11
+   * - top 29
+     - c43d709, make signoff
+     - GDS, five ECO rounds (the last three clean), sign-off (PASS); strict antenna check failed
+     - +0.152
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 466,939 um2
+     - top_14_release_build_11
+   * - tile 13
+     - 6100529, make signoff
+     - GDS (release build 3's layout), views, sign-off (PASS), ``--release`` (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_14_release_build_11
+   * - top 30
+     - 6100529, make signoff
+     - GDS, five ECO rounds (the fifth adds 2 antenna diodes), sign-off (PASS), ``--release`` (PASS)
+     - +0.152
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 466,950 um2
+     - top_14_release_build_11

@@ -1,19 +1,19 @@
 name,figure,value
 cottontail,bench_frame_cycles,256
 cottontail,bench_frame_latency,17
-cottontail,cell_area_um2,464704
+cottontail,cell_area_um2,466950
 cottontail,core_area_um2,3.33562e+06
 cottontail,die_area_um2,3.3708e+06
 cottontail,excepted_endpoints,450
 cottontail,exceptions,12
-cottontail,hold_slack_ns,0.068321
+cottontail,hold_slack_ns,0.079437
 cottontail,max_delays_ns,62.5
 cottontail,period_ns,7.5
-cottontail,power_mw,20.2821
-cottontail,setup_slack_ns,0.160973
+cottontail,power_mw,20.3854
+cottontail,setup_slack_ns,0.151971
 cottontail,synth_cells,18469
 cottontail,timed_endpoints,13736
-cottontail,wire_length_um,2.08285e+06
+cottontail,wire_length_um,2.08188e+06
 tile,bench_frame_cycles,256
 tile,bench_frame_latency,17
 tile,cell_area_um2,121333
