@@ -128,9 +128,10 @@ which is the ``clk`` register mean less the tile's max_clock_tree_path of
 1.069 ns.
 
 The ``aclk`` registers see their clock 0.590 ns after the ``clk``
-registers at the slow corner and 0.134 ns after them at the fast corner,
-although the ``aclk`` tree is meant to be balanced to them (Cottontail-CMP
-block specification, section 12). With ``aclk`` up to 0.2 ns late at its
+registers at the slow corner and 0.134 ns after them at the fast corner.
+The read data from ``clk`` into ``s_axi_rdata`` needs that lead, and the
+specification gives the slack of each crossing (Cottontail-CMP block
+specification, section 12). With ``aclk`` up to 0.2 ns late at its
 pin as well, the two arrive up to about 0.79 ns apart at the slow
 corner.
 

@@ -554,16 +554,17 @@ corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there and the
 early clock turns that into setup margin on the read path. Each tile's
 clock pin is driven early by the tile's own insertion delay, so that the
 tile registers and the top registers that face them see the same edge.
-``aclk`` has a small tree in the register file's region, balanced to the
-``clk`` registers that it exchanges data with.
+``aclk`` has a small tree in the register file's region. It arrives no
+earlier than the ``clk`` registers that it exchanges data with.
 
 The tree builder takes each macro's insertion delay from its Liberty clock
 tree path. The tile's view gives its own, and the flow's copies of the SRAM
 views give A_CLK 0.8 ns, so that both are clocked early by the builder
-itself. The ``aclk`` tree is delayed at its root by a chain of buffers until
-its mean arrival meets that of the ``clk`` registers. The table below
-gives the mean late arrivals at the slow corner after the tree was built
-in top run 15, with placement parasitics, so the figures are estimates.
+itself. The ``aclk`` tree is delayed at its root by a chain of buffers,
+which are added while its mean arrival is more than 0.05 ns before that of
+the ``clk`` registers with placement parasitics. The table below gives the
+mean late arrivals at the slow corner after the tree was built in top run
+15, with placement parasitics, so the figures are estimates.
 
 ==================== ======= ============== ==================================
 sinks                pins    mean arrival   against the ``clk`` registers
@@ -577,6 +578,24 @@ tile ``clk``         4       1.41 ns        1.19 ns earlier
 Clock gates sit high in the tree and see the clock up to 1.3 ns before
 their registers, so an enable that starts at a pin has that much less
 time.
+
+The final layout lands ``aclk`` later than the chain aims at, because
+legalization spreads the chain's buffers over about 60 um and the repair
+and the route add delay. In top run 30 the ``aclk`` registers see their
+clock 0.590 ns after the ``clk`` register mean at the slow corner and
+0.134 ns after it at the fast corner. The crossing that this helps is
+the tightest one, the read data from ``clk`` registers into
+``s_axi_rdata``. The table below gives the least slack of each crossing
+on sign-off's extraction of top run 30 in functional mode. Balanced
+trees would take about 0.59 ns from the first row's setup slack and
+about 0.13 ns from the last row's hold slack, and both would then fail.
+
+=========================== ==================== ====================
+crossing                    setup, slow corner   hold, fast corner
+=========================== ==================== ====================
+``clk`` to ``aclk``         +0.161 ns            +0.089 ns
+``aclk`` to ``clk``         +2.500 ns            +0.103 ns
+=========================== ==================== ====================
 
 13 Power grid
 =============
