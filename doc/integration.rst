@@ -363,7 +363,14 @@ areas leave out the block's own metal between a pin and its gates, which
 added a cumulative ratio of about 5 to 40 at the tile's inputs in the
 strict antenna check of release build 3's top (not measured again for
 release builds 9 and 11), so the chip's repair should keep a margin on
-the block's inputs. The four address inputs ``s_axi_araddr[1:0]`` and
+the block's inputs. The areas stand on the pin's own layer, although many
+gates join their pin's net only on a higher layer inside the block (in the
+tile, 72 of 126 inputs). A checker that counts such a gate from the pin's
+layer up reads too low a ratio on a net that has gates of its own as well:
+OpenROAD read 128.7 at Metal4 on the top's net ``weight_even[182]``, where
+the strict antenna check read 255.5, because it shared the ratio with the
+tile's gate that joins on Metal5. The top's own pins were not analysed in
+this way. The four address inputs ``s_axi_araddr[1:0]`` and
 ``s_axi_awaddr[1:0]`` reach no gate and carry no area.
 
 Inside the block, each tile pin, each gate that an SRAM output drives and

@@ -56,8 +56,12 @@ check-gds-top:
 # checked join it. A cumulative metal ratio above the kit's 200 and up to
 # CHECK_ANTENNA_LIMIT is listed as tolerated, because the copy's ratios and
 # OpenROAD's antenna checker, which the flow repairs by, differ by a few
-# percent (release build 3's top: 196.2 in the checker, 200.1 in the copy,
-# on one delay cell); every other marker fails.
+# percent on the top's own nets (release build 3's top: 196.2 in the
+# checker, 200.1 in the copy, on one delay cell); every other marker fails.
+# On a net into a tile the checker can read half the copy's ratio, because
+# it counts the tile pin's gate area on layers below the one where the
+# gate joins (release build 11: 128.7 against 255.5), so the top's last ECO
+# round mends the copy's marks itself.
 CHECK_PDK_ROOT        ?= $(or $(PDK_ROOT),/opt/pdk)
 CHECK_ANTENNA_KIT     ?= $(CHECK_PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 CHECK_ANTENNA_DECK     = $(CHECK_WORK)/antenna/strict_antenna.drc

@@ -787,7 +787,9 @@ proc eco_antenna_points {path} {
 # deck marked the A_N input of a NAND in the even SRAM row's logic at a
 # cumulative ratio of 255.5 from Metal4 up, where OpenROAD's checker read
 # 128.7 at Metal4 against 200 and counted the driver's diffusion from
-# Metal5 on. The difference was not traced. Each input net of a
+# Metal5 on. The checker had added the gate area that the tile's abstract
+# gives its input pin on Metal2, while inside the tile that gate joins the
+# net only on Metal5, so the ratio came out halved. Each input net of a
 # marked cell gets a diode beside the cell, which the router joins to the
 # gate on the lowest layers. A mark inside a macro or outside every cell is
 # reported and left to the final check.
