@@ -314,6 +314,27 @@ module weight_store (
     always_ff @(posedge rdata_clk)
         access_rdata <= row_word[access_sram[0]];
 
+    // -----------------------------------------------------------------------
+    // Access hold
+    // -----------------------------------------------------------------------
+
+    // The access fields are read as late as edge 6 and must not change at
+    // an edge before which the request, the acknowledge or the sequence was
+    // open. The pins cannot show this, so it is asserted here. The check
+    // keeps its own copy of the previous edge because Icarus has no $past,
+    // and synthesis removes that copy with the assertion.
+    logic        hold_open;
+    logic [48:0] hold_fields;
+
+    always @(posedge clk) begin
+        if (hold_open)
+            access_fields_held: assert ({access_write, access_sram, access_word, access_upper,
+                                         access_wdata, access_wstrb} === hold_fields);
+        hold_open   <= access_request | access_ack | (state != IDLE && state != RELEASE);
+        hold_fields <= {access_write, access_sram, access_word, access_upper, access_wdata,
+                        access_wstrb};
+    end
+
 endmodule
 
 // ===========================================================================

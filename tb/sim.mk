@@ -192,10 +192,9 @@ SIM_BENCH_FAILS_bench_count_wraps     = test=frames
 SIM_BENCH_FAILS_bench_flags_unreset   = test=resets,seed=2
 SIM_BENCH_FAILS_bench_leading_twelve  = test=corners
 SIM_BENCH_FAILS_bench_write_late      = test=axi
-# The bench may watch only the pins, and at the pins an access field that
-# changes while its access is open shows nothing, so that case is a listed
-# miss.
-SIM_BENCH_MISSES                     ?= bench_access_unstable
+# No case is a listed miss. bench_access_unstable shows nothing at the
+# pins and fails run axi through the weight store's access hold assertion.
+SIM_BENCH_MISSES                     ?=
 
 # Verilator takes only the clock gate and its latch primitive from the
 # kit's cell models, because the rest of the file is not needed by the RTL.

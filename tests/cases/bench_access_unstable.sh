@@ -3,7 +3,8 @@
 # bench_access_unstable.sh  Register port that reloads access_sram at finish
 # ===========================================================================
 # Usage: bench_access_unstable.sh RTL_IN RTL_OUT
-# Run axi must fail on this copy through the bench's access hold assertion.
+# Run axi must fail on this copy through the weight store's access hold
+# assertion.
 # access_sram is loaded again at the edge that ends an access, while
 # access_ack is still 1. The weight store has sampled it by then, so every
 # response and every word is still right.
