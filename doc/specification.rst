@@ -335,12 +335,13 @@ port does one access at a time, in the order of 3.8 of the interface.
 
 The weight store samples the access signals (``access_write``,
 ``access_sram``, ``access_word``, ``access_upper``, ``access_wdata`` and
-``access_wstrb``) as late as edge 6, so the register port must not change
-them while ``access_request`` or ``access_ack`` is 1, or while the weight
-store is between edges 1 and 6 of an access. The rule holds through both
-resets. The signals have no reset, and a request dropped by a register
-reset is not followed by a new one before the weight store has left the
-sequence.
+``access_wstrb``) as late as edge 6. The register port loads them only at
+edge 0 and holds them until ``access_ack`` has fallen, and none of them may
+change at a ``clk`` edge before which ``access_request`` or ``access_ack``
+was 1 or the weight store was between edges 1 and 6 of an access. The rule
+holds through both resets. The signals have no reset, and a request dropped
+by a register reset is not followed by a new one before the weight store
+has left the sequence.
 
 8 Clocks, resets and modes
 ==========================
