@@ -34,6 +34,7 @@
       "+test=corners",
       "+test=weights",
       "+test=frames",
+      "+test=counts",
       "+test=axi",
       "+test=run",
       "+test=resets +seed=2"

@@ -781,10 +781,37 @@ module cottontail_tb;
   // edge. Resets change a quarter cycle after a rising edge.
   always @(negedge clk) begin
     core_step();
+    record_counts(cycle + 1);
     if (aclk == 1'b0)
       axi_step();
     ->stepped;
   end
+
+  // =========================================================================
+  // Count history
+  // =========================================================================
+
+  // model counts after each recent clk edge, FRAME_COUNT last
+  localparam int COUNT_HISTORY = 64;
+  localparam int FRAME_INDEX   = 4;
+
+  int          count_history [COUNT_HISTORY][5];
+
+  function automatic void record_counts(int edge_number);
+    foreach (model_count[flag])
+      count_history[edge_number % COUNT_HISTORY][flag] = model_count[flag];
+    count_history[edge_number % COUNT_HISTORY][FRAME_INDEX] = model_frames;
+  endfunction
+
+  // A count lags its event by one clk edge and a register read is answered
+  // two edges after it is accepted, so a read accepted at edge A may give
+  // the model's value after any edge from A - 2 to A.
+  function automatic bit count_matches(int index, logic [15:0] value, int accept_edge);
+    for (int edge_number = accept_edge - 2; edge_number <= accept_edge; edge_number++)
+      if (16'(count_history[edge_number % COUNT_HISTORY][index]) == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // =========================================================================
   // Register access
@@ -901,6 +928,55 @@ module cottontail_tb;
       fail($sformatf("%s: read of 0x%04h not answered OKAY", what, addr));
       data = '0;
     end
+  endtask
+
+  function automatic string flag_name(int flag);
+    case (flag)
+      FIRST_ABANDON: return "FIRST_ABANDON";
+      EARLY_LAST:    return "EARLY_LAST";
+      STRAY_BEAT:    return "STRAY_BEAT";
+      default:       return "MISSING_LAST";
+    endcase
+  endfunction
+
+  function automatic string count_name(int index);
+    return (index == FRAME_INDEX) ? "FRAME_COUNT" : {flag_name(index), " count"};
+  endfunction
+
+  // Reads FRAME_COUNT, ERROR_COUNT0 or ERROR_COUNT1 and compares each count
+  // in it with the model's history.
+  task automatic read_counts(logic [14:0] addr, output logic [31:0] data, input string what);
+    int          id;
+    int          low;
+    int          high;
+    int          accept_edge;
+    case (addr)
+      FRAME_COUNT:  begin low = FRAME_INDEX;   high = -1;           end
+      ERROR_COUNT0: begin low = FIRST_ABANDON; high = EARLY_LAST;   end
+      ERROR_COUNT1: begin low = STRAY_BEAT;    high = MISSING_LAST; end
+      default:      fatal($sformatf("bench: 0x%04h holds no count", addr));
+    endcase
+    id = post_read(addr);
+    wait_read(id);
+    data        = rd_data[id];
+    accept_edge = rd_ar_edge[id];
+    if (rd_state[id] != ANSWERED || rd_resp[id] != OKAY) begin
+      fail($sformatf("%s: read of 0x%04h not answered OKAY", what, addr));
+      return;
+    end
+    if (cycle - accept_edge > COUNT_HISTORY - 4)
+      fatal($sformatf("%s: read of 0x%04h answered %0d edges after its acceptance", what, addr,
+                      cycle - accept_edge));
+    if (!count_matches(low, data[15:0], accept_edge))
+      fail($sformatf("%s: %s is %h, the model gives %h to %h over the read", what, count_name(low),
+                     data[15:0], 16'(count_history[(accept_edge - 2) % COUNT_HISTORY][low]),
+                     16'(count_history[accept_edge % COUNT_HISTORY][low])));
+    if (high < 0 && data[31:16] != 16'h0)
+      fail($sformatf("%s: FRAME_COUNT bits 31 to 16 are %h", what, data[31:16]));
+    else if (high >= 0 && !count_matches(high, data[31:16], accept_edge))
+      fail($sformatf("%s: %s is %h, the model gives %h to %h over the read", what, count_name(high),
+                     data[31:16], 16'(count_history[(accept_edge - 2) % COUNT_HISTORY][high]),
+                     16'(count_history[accept_edge % COUNT_HISTORY][high])));
   endtask
 
   task automatic wait_cycles(int count);
@@ -1574,74 +1650,85 @@ module cottontail_tb;
     restore_weights();
   endtask
 
-  // One stray beat at every edge takes the STRAY_BEAT count to 0xFFFF with
-  // an event pending, and 1,024 more follow. ERROR_COUNT1 is polled from 256
-  // beats before saturation, and a read requested after the saturating beat
-  // was accepted must give 0xFFFF.
-  task automatic stray_burst();
+  // One error at every edge takes its count to 0xFFFF with an event
+  // pending, and 1,024 more follow. The count's register is read back to
+  // back from 256 events before saturation to the end of the burst.
+  // FIRST_ABANDON takes beats with pixel_first only, each inside the frame
+  // that the beat before opened, and its last beat has pixel_last as well
+  // so that no frame is left open.
+  task automatic error_burst(int flag);
     int          burst_first;
     int          saturate_beat;
     int          burst_end;
     int          rising_reads;
     int          saturated_reads;
-    int          requested;
-    bit          saturated;
-    logic [15:0] previous;
+    logic [14:0] addr;
+    logic [15:0] count;
     logic [31:0] value;
+    string       what;
+
+    what = $sformatf("%s burst", flag_name(flag));
+    if (flag == MISSING_LAST)
+      fatal("bench: MISSING_LAST takes 256 beats an event and has no burst");
 
     // flags cleared first
-    write_expect(ERROR_FLAGS, 32'hF, 4'hF, OKAY, "ERROR_FLAGS clear before the stray burst");
+    write_expect(ERROR_FLAGS, 32'hF, 4'hF, OKAY, {"ERROR_FLAGS clear before the ", what});
     model_flags = 4'h0;
-    check_status_model("before the stray burst");
+    check_status_model({"before the ", what});
+    if (frame_open || source_beat.size() != 0 || model_count[flag] > 65535 - 256)
+      fatal($sformatf("bench: the %s starts with a frame open, beats queued or the count at %0d",
+                      what, model_count[flag]));
 
     burst_first   = beats_sent;
-    saturate_beat = burst_first + 65535 - model_count[STRAY_BEAT];
+    saturate_beat = burst_first + 65535 - model_count[flag] + (flag == FIRST_ABANDON);
     burst_end     = saturate_beat + 1024;
     for (int beat = burst_first; beat < burst_end; beat++)
-      queue_raw(1'b0, 1'($urandom), 48'({$urandom, $urandom}));
+      case (flag)
+        FIRST_ABANDON: queue_raw(1'b1, beat == burst_end - 1, 48'({$urandom, $urandom}));
+        EARLY_LAST:    queue_raw(1'b1, 1'b1, 48'({$urandom, $urandom}));
+        default:       queue_raw(1'b0, 1'($urandom), 48'({$urandom, $urandom}));
+      endcase
 
-    // count polls
-    wait_beats(saturate_beat - 256, "stray burst");
-    previous        = '0;
+    // count reads
+    addr = (flag == STRAY_BEAT) ? ERROR_COUNT1 : ERROR_COUNT0;
+    wait_beats(saturate_beat - 256, what);
     rising_reads    = 0;
     saturated_reads = 0;
     while (source_beat.size() != 0) begin
-      requested = beats_sent;
-      saturated = requested >= saturate_beat;
-      read_value(ERROR_COUNT1, value, "stray burst");
-      if (value[31:16] != 16'(model_count[MISSING_LAST]))
-        fail($sformatf("stray burst: MISSING_LAST count is %h, expected %h", value[31:16],
-                       16'(model_count[MISSING_LAST])));
-      if (saturated && value[15:0] != 16'hFFFF)
-        fail($sformatf("stray burst: STRAY_BEAT count is %h, read %0d beats after the one that saturates it",
-                       value[15:0], requested - saturate_beat));
-      else if (value[15:0] < previous)
-        fail($sformatf("stray burst: STRAY_BEAT count fell from %h to %h", previous, value[15:0]));
-      previous = value[15:0];
-      if (!saturated)
+      read_counts(addr, value, what);
+      count = (flag == EARLY_LAST) ? value[31:16] : value[15:0];
+      if (count != 16'hFFFF)
         rising_reads++;
       else if (source_beat.size() != 0)
         saturated_reads++;
     end
     if (rising_reads == 0 || saturated_reads < 16)
-      fail($sformatf("stray burst: %0d reads before saturation and %0d after it, during the burst",
+      fail($sformatf("%s: %0d reads before saturation and %0d after it, during the burst", what,
                      rising_reads, saturated_reads));
-    wait_sent("stray burst");
+    wait_sent(what);
     wait_cycles(20);
-    if (model_count[STRAY_BEAT] != 16'hFFFF)
-      fail($sformatf("stray burst: the bench model counts %0d stray beats", model_count[STRAY_BEAT]));
-    check_status_model("after the stray burst");
-    note($sformatf("stray burst of %0d beats, ERROR_COUNT1 read %0d times before 0xFFFF and %0d after",
-                   burst_end - burst_first, rising_reads, saturated_reads));
+    if (model_count[flag] != 16'hFFFF)
+      fail($sformatf("%s: the bench model counts %0d events", what, model_count[flag]));
+    check_status_model({"after the ", what});
+    note($sformatf("%s of %0d beats, %s read %0d times before 0xFFFF and %0d after", what,
+                   burst_end - burst_first, (addr == ERROR_COUNT1) ? "ERROR_COUNT1" : "ERROR_COUNT0",
+                   rising_reads, saturated_reads));
 
     // flag at a saturated count
-    write_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, 4'hF, OKAY, "STRAY_BEAT clear at 0xFFFF");
-    model_flags[STRAY_BEAT] = 1'b0;
-    check_status_model("after the STRAY_BEAT clear at 0xFFFF");
-    queue_raw(1'b0, 1'b0, 48'({$urandom, $urandom}));
-    wait_sent("stray beat at 0xFFFF");
+    write_expect(ERROR_FLAGS, 32'h1 << flag, 4'hF, OKAY, $sformatf("%s clear at 0xFFFF", flag_name(flag)));
+    model_flags[flag] = 1'b0;
+    check_status_model($sformatf("after the %s clear at 0xFFFF", flag_name(flag)));
+    case (flag)
+      FIRST_ABANDON: begin
+        queue_raw(1'b1, 1'b0, 48'({$urandom, $urandom}));
+        queue_raw(1'b1, 1'b1, 48'({$urandom, $urandom}));
+      end
+      EARLY_LAST:    queue_raw(1'b1, 1'b1, 48'({$urandom, $urandom}));
+      default:       queue_raw(1'b0, 1'b0, 48'({$urandom, $urandom}));
+    endcase
+    wait_sent($sformatf("%s at 0xFFFF", flag_name(flag)));
     wait_cycles(20);
-    check_status_model("after a stray beat at 0xFFFF");
+    check_status_model($sformatf("after a %s at 0xFFFF", flag_name(flag)));
   endtask
 
   task automatic test_frames();
@@ -1681,7 +1768,7 @@ module cottontail_tb;
     check_status_model("after the abandon sweep");
 
     // STRAY_BEAT count saturation
-    stray_burst();
+    error_burst(STRAY_BEAT);
     set_run(1'b1);
 
     // last frame, then without pixel_last
@@ -1699,6 +1786,119 @@ module cottontail_tb;
         wait_stream("frames, last frame again");
         check_status_model($sformatf("after the last frame, %s", repeat_count ? "no pixel_last" : "as sent"));
       end
+  endtask
+
+  // =========================================================================
+  // Test counts
+  // =========================================================================
+
+  task automatic test_counts();
+    load_case("small");
+    start_bench(1'b0);
+    watchdog = 400000;
+    load_weights();
+    set_run(1'b1);
+
+    traffic(2);
+    wait_stream("counts, frames before the bursts");
+    check_status_model("frames before the bursts");
+
+    // one error at every edge
+    error_burst(FIRST_ABANDON);
+    error_burst(EARLY_LAST);
+
+    traffic(2);
+    wait_stream("counts, frames after the bursts");
+    check_status_model("frames after the bursts");
+  endtask
+
+  // =========================================================================
+  // Test wraps
+  // =========================================================================
+
+  // Every frame's beat 255 comes without pixel_last, so the MISSING_LAST
+  // count saturates at frame 65,535 and FRAME_COUNT wraps at frame 65,536.
+  // The two counts are read back to back from eight frames before the first
+  // to eight frames after the second, and every 1,024 frames elsewhere. This
+  // run takes about 17 million clk cycles and is not a sign-off run.
+  localparam int WRAP_FRAMES = 65536 + 64;
+
+  task automatic test_wraps();
+    int          dense_first;
+    int          dense_end;
+    int          next_poll;
+    int          missing_rising;
+    int          missing_saturated;
+    int          frames_top;
+    int          frames_wrapped;
+    logic [31:0] value;
+
+    load_case("small");
+    start_bench(1'b0);
+    watchdog = 256 * WRAP_FRAMES + 200000;
+    load_weights();
+    set_run(1'b1);
+    latency_exact = 1'b1;
+
+    dense_first       = 256 * (65535 - 8);
+    dense_end         = 256 * (65536 + 8);
+    next_poll         = 0;
+    missing_rising    = 0;
+    missing_saturated = 0;
+    frames_top        = 0;
+    frames_wrapped    = 0;
+    fork
+      // frames without pixel_last
+      for (int frame = 0; frame < WRAP_FRAMES; frame++) begin
+        while (source_beat.size() >= 256) @(stepped);
+        queue_frame(frame % 2);
+        source_beat[source_beat.size() - 1][48] = 1'b0;
+      end
+
+      // count reads
+      while (beats_sent < 256 * WRAP_FRAMES) begin
+        if (beats_sent < next_poll && (beats_sent < dense_first || beats_sent >= dense_end)) begin
+          @(stepped);
+          continue;
+        end
+        if (beats_sent >= next_poll)
+          next_poll += 256 * 1024;
+        read_counts(ERROR_COUNT1, value, "wraps");
+        if (value[31:16] >= 16'hFFF0 && value[31:16] != 16'hFFFF)
+          missing_rising++;
+        else if (value[31:16] == 16'hFFFF && beats_sent < 256 * (WRAP_FRAMES - 1))
+          missing_saturated++;
+        read_counts(FRAME_COUNT, value, "wraps");
+        if (value[15:0] == 16'hFFFF)
+          frames_top++;
+        else if (frames_top != 0 && value[15:0] < 16'h0100)
+          frames_wrapped++;
+      end
+    join
+    wait_stream("wraps");
+
+    // coverage of the reads
+    if (missing_rising == 0 || missing_saturated < 16)
+      fail($sformatf("wraps: MISSING_LAST count read %0d times from 0xFFF0 to 0xFFFE and %0d times at 0xFFFF with frames to come",
+                     missing_rising, missing_saturated));
+    if (frames_top == 0 || frames_wrapped == 0)
+      fail($sformatf("wraps: FRAME_COUNT read %0d times at 0xFFFF and %0d times after the wrap",
+                     frames_top, frames_wrapped));
+    if (model_count[MISSING_LAST] != 16'hFFFF || model_frames != WRAP_FRAMES % 65536)
+      fail($sformatf("wraps: the bench model counts %0d missing pixel_last beats and FRAME_COUNT %0d",
+                     model_count[MISSING_LAST], model_frames));
+    check_status_model("after the wraps");
+    note($sformatf("wraps: %0d frames, MISSING_LAST count read %0d times below 0xFFFF from 0xFFF0 and %0d at it, FRAME_COUNT %0d times at 0xFFFF and %0d after the wrap",
+                   WRAP_FRAMES, missing_rising, missing_saturated, frames_top, frames_wrapped));
+
+    // flag at a saturated count
+    write_expect(ERROR_FLAGS, 32'h1 << MISSING_LAST, 4'hF, OKAY, "MISSING_LAST clear at 0xFFFF");
+    model_flags[MISSING_LAST] = 1'b0;
+    check_status_model("after the MISSING_LAST clear at 0xFFFF");
+    queue_frame(0);
+    source_beat[source_beat.size() - 1][48] = 1'b0;
+    wait_stream("frame after the wraps");
+    check_status_model("after a missing pixel_last at 0xFFFF");
   endtask
 
   // =========================================================================
@@ -2462,6 +2662,8 @@ module cottontail_tb;
       "corners":  test_corners();
       "weights":  test_weights();
       "frames":   test_frames();
+      "counts":   test_counts();
+      "wraps":    test_wraps();
       "axi":      test_axi();
       "run":      test_run();
       "resets":   test_resets();

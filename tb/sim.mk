@@ -186,15 +186,17 @@ SIM_BENCH_RUNS     = $(shell $(SIM_PYTHON) -c 'import json, sys; \
                          json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SIM_BENCH_DESIGN))
 
 # Runs that must fail on each case, and cases known to pass them
-SIM_BENCH_FAILS_bench_abandon_release = test=frames
-SIM_BENCH_FAILS_bench_access_unstable = test=axi
-SIM_BENCH_FAILS_bench_count_wraps     = test=frames
-SIM_BENCH_FAILS_bench_flags_unreset   = test=resets,seed=2
-SIM_BENCH_FAILS_bench_leading_twelve  = test=corners
-SIM_BENCH_FAILS_bench_write_late      = test=axi
+SIM_BENCH_FAILS_bench_abandon_release     = test=frames
+SIM_BENCH_FAILS_bench_access_unstable     = test=axi
+SIM_BENCH_FAILS_bench_count_wraps         = test=frames
+SIM_BENCH_FAILS_bench_early_last_wraps    = test=counts
+SIM_BENCH_FAILS_bench_first_abandon_wraps = test=counts
+SIM_BENCH_FAILS_bench_flags_unreset       = test=resets,seed=2
+SIM_BENCH_FAILS_bench_leading_twelve      = test=corners
+SIM_BENCH_FAILS_bench_write_late          = test=axi
 # No case is a listed miss. bench_access_unstable shows nothing at the
 # pins and fails run axi through the weight store's access hold assertion.
-SIM_BENCH_MISSES                     ?=
+SIM_BENCH_MISSES                         ?=
 
 # Verilator takes only the clock gate and its latch primitive from the
 # kit's cell models, because the rest of the file is not needed by the RTL.
