@@ -119,7 +119,8 @@ include scripts/flat_timing.mk
 SIGNOFF_OUT   ?= $(CURDIR)/build/signoff
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_STEPS  = signoff-tile signoff-top tile-scan top-scan flat-timing \
-                 check-layout-tile check-layout-top sim-scan-tile sim-scan-top sim-reset-x
+                 check-layout-tile check-layout-top sim-scan-tile sim-scan-top sim-reset-x \
+                 sim-bench-long sim-bench-long-cases
 
 .PHONY: signoff signoff-build signoff-tile signoff-top handoff
 

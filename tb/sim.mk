@@ -268,3 +268,81 @@ sim-case-bench_%: sim-bench-baseline
 	    esac; \
 	    echo "bench_cases: bench_$* caught by $(SIM_BENCH_FAILS_bench_$*)"; \
 	fi
+
+# ===========================================================================
+# Long top bench run
+# ===========================================================================
+
+# Run wraps takes the MISSING_LAST count to 0xFFFF and FRAME_COUNT through
+# its wrap, about 17 million clk cycles, which the sign-off bench's 40
+# seconds cannot hold. It is built with the Verilator and compiler options
+# of sign-off's own bench build, and each case must fail it with the
+# bench's own verdict, not with a crash or the time-out.
+SIM_LONG_DIR     ?= $(SIM_DIR)/bench_long
+SIM_LONG_JOBS    ?= 3
+SIM_LONG_TIMEOUT ?= 900
+SIM_LONG_RUN      = test=wraps
+SIM_LONG_CASES    = $(basename $(notdir $(wildcard $(SIM_ROOT)/tests/cases/long_*.sh)))
+SIM_LONG_INPUTS   = $(SIM_BENCH_GATE) $(SIM_BENCH_DESIGN) $(SIM_TB_DIR)/cottontail_tb.sv \
+                    $(SIM_TB_DIR)/sim.mk $(addprefix $(SIM_RTL_DIR)/,$(SIM_BENCH_RTL)) \
+                    $(wildcard $(SIM_ROOT)/tests/cases/small.*.hex)
+
+.PHONY: sim-bench-long sim-bench-long-cases
+
+# GCC's points-to analysis takes about seven minutes at -O1 on the bench's
+# main initial block, a single coroutine of about 100,000 lines, so it is
+# switched off. The build then takes about four minutes.
+# $(1) work folder, $(2) RTL folder
+define SIM_LONG_BUILD
+	test -n "$(SIM_BENCH_RTL)"
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIM_VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --prefix Vbench --top-module cottontail_tb -o bench --x-initial unique --x-assign unique \
+	    --output-groups 3 --output-split-cfuncs 1000 --Mdir $(1)/obj $(SIM_BENCH_GATE) $(SIM_SRAM) \
+	    $(addprefix $(2)/,$(SIM_BENCH_RTL)) $(SIM_TB_DIR)/cottontail_tb.sv > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+	$(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(SIM_LONG_JOBS) OPT_FAST="-O1 -fno-tree-pta" \
+	    OPT_GLOBAL=-O1 OBJCACHE= >> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# $(1) work folder. The run passes on exit 0 with BENCH PASS as the bench's
+# last line and no failure or assertion message. Verilator's own lines,
+# which begin with "- ", are not the bench's.
+define SIM_LONG_RUN_BENCH
+	cd $(SIM_ROOT) && start=$$(date +%s); \
+	timeout $(SIM_LONG_TIMEOUT) $(1)/obj/bench +verilator+seed+1 +verilator+quiet +$(SIM_LONG_RUN) \
+	    +period_ns=7.5 > $(1)/run.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	last=$$(grep -v -e '^- ' -e '^$$' $(1)/run.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
+	   ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)/run.log; then \
+	    echo "bench: $(SIM_LONG_RUN) PASS in $$seconds s"; \
+	else \
+	    echo "bench: $(SIM_LONG_RUN) FAIL in $$seconds s, exit $$status, last line: $$last"; \
+	    grep -m 2 -E 'BENCH FAIL|%Error' $(1)/run.log; \
+	fi | tee $(1)/verdict.txt
+endef
+
+$(SIM_LONG_DIR)/baseline/pass: $(SIM_LONG_INPUTS)
+	rm -f $@
+	$(call SIM_LONG_BUILD,$(@D),$(SIM_RTL_DIR))
+	$(call SIM_LONG_RUN_BENCH,$(@D))
+	grep -q '^bench: $(SIM_LONG_RUN) PASS ' $(@D)/verdict.txt
+	touch $@
+
+sim-bench-long: $(SIM_LONG_DIR)/baseline/pass
+
+sim-bench-long-cases: $(addprefix sim-long-case-,$(SIM_LONG_CASES))
+	test -n "$(SIM_LONG_CASES)"
+
+sim-long-case-long_%: $(SIM_LONG_DIR)/baseline/pass
+	rm -rf $(SIM_LONG_DIR)/long_$*
+	sh $(SIM_ROOT)/tests/cases/long_$*.sh $(SIM_RTL_DIR) $(SIM_LONG_DIR)/long_$*/rtl
+	$(call SIM_LONG_BUILD,$(SIM_LONG_DIR)/long_$*/run,$(SIM_LONG_DIR)/long_$*/rtl)
+	$(call SIM_LONG_RUN_BENCH,$(SIM_LONG_DIR)/long_$*/run)
+	if grep -q '^bench: .* PASS ' $(SIM_LONG_DIR)/long_$*/run/verdict.txt || \
+	   ! grep -qx 'BENCH FAIL: [0-9]* check(s) failed in test wraps' $(SIM_LONG_DIR)/long_$*/run/run.log; then \
+	    echo "long_cases: long_$* NOT caught by $(SIM_LONG_RUN)" >&2; exit 1; \
+	fi
+	echo "long_cases: long_$* caught by $(SIM_LONG_RUN)"
