@@ -311,12 +311,12 @@ The findings are listed in the table below.
      - Events at consecutive edges, and saturation at 0xFFFF with an event pending. N events give exactly N counts, and the count stops at 0xFFFF. No fault was found, but no bench run reaches saturation or the wrap of ``FRAME_COUNT``, before or after the change.
      - minor
      - Add a burst of more than 65,535 stray beats to a bench run, or a directed check of the feeder from forced counts.
-     - bench run ``frames``, which sends one stray beat at every edge until the STRAY_BEAT count has passed 0xFFFF by 1,024 beats and reads ERROR_COUNT1 throughout. It fails on the bad input ``bench_count_wraps.sh``, whose counts wrap. The other three counts and the wrap of ``FRAME_COUNT`` are checked by the model's own tests only
+     - bench runs ``frames`` (STRAY_BEAT) and ``counts`` (FIRST_ABANDON, then EARLY_LAST), which raise one error at every edge until the count has passed 0xFFFF by 1,024 events and read its register throughout. The long bench run ``wraps`` (``make sim-bench-long``, a step of ``make signoff`` but not of sign-off's bench or CI, about six minutes) sends 65,600 frames without ``pixel_last`` on beat 255, so the MISSING_LAST count saturates and ``FRAME_COUNT`` wraps, and reads both from eight frames before to eight frames after. Every read is compared with the model's count. The bad inputs ``bench_count_wraps.sh`` (run ``frames``), ``bench_first_abandon_wraps.sh`` and ``bench_early_last_wraps.sh`` (run ``counts``), ``long_missing_last_wraps.sh`` and ``long_frame_count_saturates.sh`` (run ``wraps``) fail
    * - R5-3
      - A ``FRAME_COUNT`` or ``ERROR_COUNT`` read at the event. The register file reads the counts directly, and ``aclk`` is derived from ``clk`` and timed with it, so a read sees every event up to the ``aclk`` edge that accepts it less one ``clk`` edge. A flag seen in one read has its count in the next. No fault was found.
      - note
      - State the one-edge lag in interface 3.5 and 3.6.
-     - interface 3.5 and 3.6 state it. The bench reads totals after traffic and does not see the lag
+     - interface 3.5 and 3.6 state it. The count reads of runs ``frames``, ``counts`` and ``wraps`` accept the model's count after any edge from two before the read's acceptance to its acceptance, so a count that lagged by one or two more edges would still pass
    * - R5-4
      - Flag clears against the counts, ``scan_en``, and the other users of ``frame_sent`` and the error events (frame credit, ``pixel_ready``, ``idle`` and the flags), which still act at the event's own edge. No fault was found. The five new registers join the top's scan chains at stitching.
      - note
