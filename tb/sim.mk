@@ -275,9 +275,10 @@ sim-case-bench_%: sim-bench-baseline
 
 # Run wraps takes the MISSING_LAST count to 0xFFFF and FRAME_COUNT through
 # its wrap, about 17 million clk cycles, which the sign-off bench's 40
-# seconds cannot hold. It is built with the Verilator and compiler options
-# of sign-off's own bench build, and each case must fail it with the
-# bench's own verdict, not with a crash or the time-out.
+# seconds cannot hold. It is built with the Verilator options and the -O1
+# of sign-off's own bench build, on the kit's clock gate and SRAM models,
+# and each case must fail it with the bench's own verdict, not with a
+# crash or the time-out.
 SIM_LONG_DIR     ?= $(SIM_DIR)/bench_long
 SIM_LONG_JOBS    ?= 3
 SIM_LONG_TIMEOUT ?= 900
