@@ -224,9 +224,12 @@ def small_case():
 # Each coefficient of a frame sums either one product alone or a few exact
 # integer terms, so that one wrong addition or product shows in it. An exact
 # zero is also kept alone, because a wrong count there gives only a tiny
-# value that any other term would absorb. Pairs 0 to 63 serve the additions,
-# with weights of +1.0 and -1.0, and pairs 64 to 127 the products. Pair j
-# belongs to coefficient j mod 8 and holds zero weights for the other seven.
+# value that any other term would absorb. A frame takes at most one adder
+# item of each stage and leading count for a coefficient, because the tile's
+# own sign-off changes all four tiles alike, and two such items of opposite
+# sign would then cancel. Pairs 0 to 63 serve the additions, with weights of
+# +1.0 and -1.0, and pairs 64 to 127 the products. Pair j belongs to
+# coefficient j mod 8 and holds zero weights for the other seven.
 
 LEADING_COUNTS = tuple(range(13)) + (15,)
 
@@ -259,6 +262,16 @@ ADDER_ROLES = {
     6: ("lane",    lambda t, q: 1 if (t, q) == (0, 0) else None),
     7: ("lane",    lambda t, q: {(0, 0): -1, (0, 1): 1}.get((t, q))),
 }
+
+# Smallest sum
+# Tiles 1 to 3 of pairs 48 to 55, whose lane items use tile 0 only, hold
+# weights with the smallest exponent, so that pixels of 1 give the smallest
+# nonzero tile sum, -2^-20. The sum is negative, because an adder that takes
+# a zero operand for 2^-31 then changes it, where +2^-20 would round back as
+# a tie to even.
+SMALLEST_PAIRS = range(48, 56)
+SMALLEST_TILES = (1, 2, 3)
+SMALLEST_WEIGHTS = (0x841, 0x040)
 
 
 def operand_pair(rng, leading):
@@ -309,8 +322,15 @@ def adder_items(rng, n):
                 else:
                     later = 8 * 7 + n
                     settings = [(2 * pair, 0, x), (2 * later + (leading == 0), 0, y)]
-                items.append((settings, stage == "lane" or leading == 15))
+                items.append((settings, stage == "lane" or leading == 15, (stage, leading)))
     return items
+
+
+def smallest_items(n):
+    """The smallest tile sum in each of tiles 1 to 3, alone, against zero
+    sums in the other tiles, the tree and the running sum."""
+    pair = SMALLEST_PAIRS[n]
+    return [([(2 * pair, tile, 1), (2 * pair + 1, tile, 1)], True, None) for tile in SMALLEST_TILES]
 
 
 def normalizer_items(rng, n):
@@ -323,7 +343,7 @@ def normalizer_items(rng, n):
             pixels = [1, 2, 3] + [(1 << e) | rng.getrandbits(e) for e in range(2, 11)] + [4094]
             for index, pixel in enumerate(pixels):
                 if (index + 2 * tile + parity) % 8 == n:
-                    items.append(([(2 * pair + parity, tile, pixel)], False))
+                    items.append(([(2 * pair + parity, tile, pixel)], False, None))
     return items
 
 
@@ -364,7 +384,7 @@ def product_items(weights, n):
             while wanted:
                 pair, pixel, cases = max(options, key=lambda o: (len(o[2] & wanted), -o[1]))
                 wanted -= cases
-                items.append(([(2 * pair + parity, tile, pixel)], True))
+                items.append(([(2 * pair + parity, tile, pixel)], True, None))
     return items
 
 
@@ -419,26 +439,36 @@ def datapath_case():
                 weight = (rng.randrange(8, 22) << 6) | fraction
                 weights[tile, parity, pair, pair % 8] = signed(weight, rng.choice((1, -1)))
 
+    # smallest-sum weights
+    for pair in SMALLEST_PAIRS:
+        for tile in SMALLEST_TILES:
+            for parity, weight in enumerate(SMALLEST_WEIGHTS):
+                weights[tile, parity, pair, pair % 8] = weight
+
     image = weight_image(lambda tile, parity, pair, n: weights.get((tile, parity, pair, n), 0))
 
     # First fit of the items into frames, coefficient by coefficient. An item
     # marked alone takes a frame of its own.
     schedules = []
     for n in range(model.COEFFICIENTS):
-        items = adder_items(rng, n) + normalizer_items(rng, n) + product_items(weights, n)
+        items = (adder_items(rng, n) + normalizer_items(rng, n) + product_items(weights, n)
+                 + smallest_items(n))
         frames = []
-        for settings, alone in items:
+        for settings, alone, kind in items:
             for frame in frames:
                 if frame["alone"] or alone:
+                    continue
+                if kind is not None and kind in frame["kinds"]:
                     continue
                 used = {(beat, tile) for beat, tile, _ in frame["settings"]}
                 if any((beat, tile) in used for beat, tile, _ in settings):
                     continue
                 if exact_terms(frame["settings"] + settings, weights, n):
                     frame["settings"] += settings
+                    frame["kinds"].add(kind)
                     break
             else:
-                frames.append({"settings": list(settings), "alone": alone})
+                frames.append({"settings": list(settings), "alone": alone, "kinds": {kind}})
         schedules.append(frames)
 
     frames = []
