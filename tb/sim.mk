@@ -193,10 +193,12 @@ SIM_BENCH_FAILS_bench_early_last_wraps    = test=counts
 SIM_BENCH_FAILS_bench_first_abandon_wraps = test=counts
 SIM_BENCH_FAILS_bench_flags_unreset       = test=resets,seed=2
 SIM_BENCH_FAILS_bench_leading_twelve      = test=corners
+SIM_BENCH_FAILS_bench_tile_leading_twelve = test=corners
+SIM_BENCH_FAILS_bench_tree_zero_eight     = test=corners
 SIM_BENCH_FAILS_bench_write_late          = test=axi
 # No case is a listed miss. bench_access_unstable shows nothing at the
 # pins and fails run axi through the weight store's access hold assertion.
-SIM_BENCH_MISSES                         ?=
+SIM_BENCH_MISSES                          ?=
 
 # Verilator takes only the clock gate and its latch primitive from the
 # kit's cell models, because the rest of the file is not needed by the RTL.
