@@ -106,6 +106,7 @@ include flow/cottontail/targets.mk
 # ===========================================================================
 
 include tb/sim.mk
+include tb/formal/formal.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 
@@ -162,9 +163,9 @@ CI_OUT     = $(CURDIR)/build/ci
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.odb
 TOP_SYNTH   = $(CURDIR)/build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-reset ci-handoff-gds ci-antenna
+.PHONY: ci ci-model ci-function ci-formal ci-flow ci-early ci-floorplan ci-reset ci-handoff-gds ci-antenna
 
-ci: ci-model ci-function ci-reset ci-flow ci-early ci-floorplan ci-handoff-gds ci-antenna
+ci: ci-model ci-function ci-formal ci-reset ci-flow ci-early ci-floorplan ci-handoff-gds ci-antenna
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -176,6 +177,10 @@ ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile-function
 	signoff run signoff/cottontail.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cottontail-function
 	$(MAKE) --no-print-directory bench-cases
+
+# Proofs of the mutants that no stimulus shows, and their bad inputs
+ci-formal:
+	$(MAKE) --no-print-directory formal-cases
 
 # Four-state reset simulation of the RTL, and its bad inputs
 ci-reset:
