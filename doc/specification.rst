@@ -92,9 +92,10 @@ exponent above 63 it saturates to 0x0FFFF or 0x1FFFF by its sign. If it is
 below 2^-30 (the smallest normal number) it is flushed to +0. An exact zero
 is +0.
 
-Note that every product is a multiple of 2^-24, and so is every sum of
-products, so a nonzero sum is never below 2^-30. The flush rule is kept for
-completeness and is tested on the adder alone.
+Note that every product is a multiple of 2^-20, and so is every sum of
+products, so a nonzero sum is never below 2^-20 (FP17 exponent 11) and the
+flush rule never acts in a frame. It is kept for completeness and is tested
+on the adder alone.
 
 Addition is commutative under these rules, but not associative, so the
 order of 3.3 is part of the function.
@@ -717,3 +718,39 @@ status read                              back during one core reset, about every
 The bench starts its registers from zero. Random register contents at the
 start are left to the gate-level simulation of sign-off, which repeats
 every run from random states.
+
+The sign-off mutants check, with its default draw, left three survivors
+on this RTL, which the table below gives. Two change an output for inputs
+that a frame can reach, and the datapath vectors now reach them, so the
+check catches both in run ``corners`` (30 of 30 mutants caught at each
+level). The third changes no output, which four SymbiYosys proofs
+(``make formal``) show from a start of zeros, with ``scan_en`` and
+``test_mode`` at 0 and the reset length of 8.2. The check cannot prove
+this itself and still reports that mutant as survived (19 of 20 control
+mutants caught at the top).
+
+========== ============================ ===================================== =============================
+mutant     change                       answer                                checked by
+========== ============================ ===================================== =============================
+top 19     zero test of operand b in    a west sum of -2^-20 against a zero   run ``corners``,
+           ``u_tree.g_second[1]``       east sum comes out as 0x12BFF instead ``bench_tree_zero_eight``
+           takes exponent 8 for 0       of 0x12C00. The datapath case holds
+                                        this sum alone in every coefficient
+tile 13    count-12 constant of the     a count of 12 (pixel 2048 at +1.0     run ``corners``,
+           tile adder ``g_sum[3]``      beside 2047 at -1.0) is reached, but  ``bench_tile_leading_twelve``
+           inverted to 14               two such items of opposite sign in
+                                        one frame cancelled, because the
+                                        tile's check changes all four tiles.
+                                        A frame now takes at most one adder
+                                        item of each stage and count for a
+                                        coefficient
+top 94     ``u_weights.capture_enable`` no output changes. An SRAM output     ``make formal``,
+           stuck at 1                   changes only at a read, which the     ``make formal-cases``
+                                        original captures at the next edge.
+                                        The capture registers of the two
+                                        designs differ only before the first
+                                        read or after a read at a core reset
+                                        edge, and neither a tile nor a weight
+                                        read takes their words before the
+                                        next read
+========== ============================ ===================================== =============================
