@@ -326,13 +326,27 @@ module weight_store (
     logic        hold_open;
     logic [48:0] hold_fields;
 
+    // A simulation may start from random register contents, so the check
+    // waits for a core reset held at three edges. The reset synchronizer's
+    // two stages can show at most two low edges by chance.
+    logic [1:0]  hold_reset_edges = 2'd0;
+    logic        hold_armed       = 1'b0;
+
     always @(posedge clk) begin
-        if (hold_open)
+        if (hold_armed && hold_open)
             access_fields_held: assert ({access_write, access_sram, access_word, access_upper,
                                          access_wdata, access_wstrb} === hold_fields);
         hold_open   <= access_request | access_ack | (state != IDLE && state != RELEASE);
         hold_fields <= {access_write, access_sram, access_word, access_upper, access_wdata,
                         access_wstrb};
+
+        if (rst_n)
+            hold_reset_edges <= 2'd0;
+        else if (hold_reset_edges != 2'd3)
+            hold_reset_edges <= hold_reset_edges + 2'd1;
+
+        if (hold_reset_edges == 2'd3)
+            hold_armed <= 1'b1;
     end
 
 endmodule
