@@ -238,7 +238,7 @@ change first.
      - The weight store reads ``access_sram``, ``access_upper``, ``access_wdata`` and ``access_wstrb`` at ``clk`` edge 2 of the access sequence, ``access_write`` at edge 3 and ``access_sram[0]`` at edge 6. The constraints time each path to edge 1, one ``clk`` period after the launching ``aclk`` edge, and time the returns (``access_ack``, ``access_error``, ``access_rdata``), which leave at edge 3 or 6, to the next ``clk`` edge. None is a half-cycle or multicycle path. The later samples are right only because the register port loads these signals at a launch and launches only while ``access_request`` and ``access_ack`` are both 0, which neither the specification nor an assertion states. When ``aresetn`` drops the request in mid-access, the earliest new launch is at ``clk`` edge 8 even after a one-edge reset, two edges after the last sample. This was worked from the register port's logic and was not simulated. Before this change the last sample was at edge 5.
      - minor
      - Register the row choice (``access_sram[0]``) in the weight store at edge 2, beside each row's own word and upper select, so that no access signal is read after edge 3. State in specification 7 that the access signals are held from the request until the acknowledge has fallen, and assert this in the weight store, because the bench may watch only the pins, where a changed access field shows nothing.
-     - the weight store's assertion ``access_fields_held``, which fails when an access signal changes at a ``clk`` edge before which ``access_request`` or ``access_ack`` was 1 or the sequence was between edges 1 and 6. It runs in every bench run. The bad input ``bench_access_unstable.sh`` fails run ``axi`` through it in ``bench-cases``, and fails the other seven runs as well. The proof ``access_hold`` of ``make formal`` shows that the register port holds the access fields while an access is open, with every reset held for six ``clk`` periods, and fails on the same bad input. Run ``resets`` drops a weight access by a register reset at every ``clk`` edge, and the responses and memory stay right. The four-state reset simulation compiles the assertion but makes no weight access. From a random start the assertion can fail at the first ``clk`` edge, before any reset, and every bench run starts from zeros. The row choice is still read at edge 6, because it is not registered
+     - the weight store's assertion ``access_fields_held``, which fails when an access signal changes at a ``clk`` edge before which ``access_request`` or ``access_ack`` was 1 or the sequence was between edges 1 and 6. It runs in every bench run. The bad input ``bench_access_unstable.sh`` fails run ``axi`` through it in ``bench-cases``, and fails the other seven runs as well. The proof ``access_hold`` of ``make formal`` shows that the register port holds the access fields while an access is open, with every reset held for six ``clk`` periods, and fails on the same bad input. Run ``resets`` drops a weight access by a register reset at every ``clk`` edge, and the responses and memory stay right. The four-state reset simulation compiles the assertion but makes no weight access. The assertion waits for a core reset seen at three ``clk`` edges, so that a simulation from random register contents does not fail before any reset (sign-off's gate-level simulation of the tile, which runs the top's RTL around the tile's netlist from random starts, passed 16 of 16 at 1564927). The row choice is still read at edge 6, because it is not registered
    * - R4-2
      - No bench run checks the response times of interface 3.7. A weight store that acknowledges a write one ``clk`` edge later, and so answers it in 4 ``aclk`` cycles instead of 3, passes all eight runs.
      - minor

@@ -47,7 +47,9 @@ and top run 30 at commit 6100529, and the others name their own run.
 Release build 11 gave SIGNOFF PASS at both levels, and every project check
 of ``make signoff`` passed, the strict antenna check of both GDS files
 included (section 7.1). Figures from the flow's extraction or from the
-abstract views are estimates and are marked so.
+abstract views are estimates and are marked so. Release build 12
+(Cottontail-CMP release build 12, make signoff) built the same layout
+again, byte for byte in every database.
 
 The hand-off of release build 11 is release 1.2, which replaces release
 1.1 (the hand-off of release build 9) and release 1.0 (the hand-off of

@@ -130,3 +130,16 @@ sign-off scales by 1.12 (slow) and 0.88 (fast), so its slow views were
 optimistic by up to 0.169 ns and its fast views hid up to 23 ps of hold;
 and a stricter copy of the kit's antenna deck marked six tile inputs of
 its top at cumulative ratios of 283 to 727 against 200.
+
+6 Later builds
+==============
+
+Release build 12 (Cottontail-CMP release build 12, make signoff), a
+``make signoff`` of ee334ce, built the layout of this release again byte
+for byte, with a bench that saturates every error count, new datapath
+vectors, proofs of one mutant and an assertion in the weight store. Its
+tile failed gate-level simulation on that assertion before reset, which
+commit 1564927 corrects, and the top failed the levels check with it.
+Runs on that layout at 1564927 passed, but no ``make signoff`` of
+1564927 from a clean checkout has been run, so this note and its
+hand-off still describe release 1.2.

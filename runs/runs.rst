@@ -412,3 +412,63 @@ with the record that describes it.
      - 0
      - 466,950 um2
      - top_14_release_build_11
+   * - tile 14
+     - 10084d7, make signoff (trial build)
+     - GDS (release build 3's layout), views, sign-off (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_15_release_build_12
+   * - top 31
+     - 10084d7, make signoff (trial build)
+     - GDS, the layout of top run 30 byte for byte, sign-off (PASS)
+     - +0.152
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 466,950 um2
+     - top_15_release_build_12
+   * - tile 15
+     - ee334ce, make signoff
+     - GDS (release build 3's layout), views, sign-off (FAIL: gate-level simulation, the access hold assertion before reset)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_15_release_build_12
+   * - top 32
+     - ee334ce, make signoff
+     - GDS, the layout of top run 30 byte for byte, sign-off (FAIL: levels, since tile run 15 failed; 29 checks passed)
+     - +0.152
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 466,950 um2
+     - top_15_release_build_12
+   * - tile 16
+     - 1564927, on release build 12's layout
+     - sign-off (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_15_release_build_12
+   * - top 33
+     - 1564927, on release build 12's layout
+     - ``--release`` (PASS)
+     - +0.152
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 466,950 um2
+     - top_15_release_build_12
