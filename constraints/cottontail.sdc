@@ -157,6 +157,17 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n] -to $core_masked
 # The pin has no clock, so no hold check is made on the masking path.
 set_false_path -hold -from [get_ports rst_n] -to $core_masked
 
+# rst_n also masks the pixel and coefficient handshakes into the feeder and
+# the accumulator, so it reaches their registers through their logic. Those
+# paths take the same bound. In the flow's mode, where test_mode is free,
+# the bound covers the reset bypass to every clk register as well, and in
+# shift mode the bypass bound below covers both.
+if {$sdc_mode ne "shift"} {
+    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+    # The pin has no clock, so no hold check is made on these paths.
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
+}
+
 # aresetn is asynchronous at the chip and is resampled by u_axi_reset, so
 # its path to the first stage needs only a bound of one aclk period.
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports aresetn] -to $axi_stage1
@@ -168,6 +179,15 @@ set_false_path -hold -from [get_ports aresetn] -to $axi_stage1
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports aresetn] -to $axi_masked
 # The pin has no clock, so no hold check is made on the masking path.
 set_false_path -hold -from [get_ports aresetn] -to $axi_masked
+
+# aresetn masks the AXI valid and ready inputs of the register file in the
+# same way, so it reaches the register file's registers through their
+# logic, under the same bound.
+if {$sdc_mode ne "shift"} {
+    set_max_delay 15.0 -ignore_clock_latency -from [get_ports aresetn] -to [get_clocks aclk]
+    # The pin has no clock, so no hold check is made on these paths.
+    set_false_path -hold -from [get_ports aresetn] -to [get_clocks aclk]
+}
 
 if {$sdc_mode eq "shift"} {
     # In shift mode test_mode passes each raw reset around its synchronizer

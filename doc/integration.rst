@@ -189,8 +189,10 @@ limit of the specification. ``scan_en``, ``test_mode`` and ``scan_in`` take
 for the others.
 
 ``rst_n`` and ``aresetn`` are asynchronous at the pins and resampled
-inside. The block bounds each pin's paths to its first synchronizer stage
-and to the handshake outputs that it masks by one period of its domain,
+inside. Each pin also masks its port's handshakes, the outputs and the
+inputs that the units behind the port take. The block bounds each pin's
+paths to its first synchronizer stage, to the masked outputs and to the
+registers of its domain behind the masked inputs by one period of its domain,
 7.5 ns for ``rst_n`` and 15 ns for ``aresetn``, counted from the pin
 without clock latency (``set_max_delay -ignore_clock_latency`` in the
 block's SDC). A Liberty setup arc can't state such a bound, so the views

@@ -105,8 +105,7 @@ An input captured at edge E appears at ``sum_data`` after edge E + 3, with
 -------
 
 The register port decodes bits 14 to 2 of the address. The table below gives
-the map. Any other address in 0x0000 to 0x3FFC is answered SLVERR, with read
-data 0.
+the map. Any other address in 0x0000 to 0x3FFC is answered SLVERR.
 
 ========= ================ ====== ==========================================
 address   name             access function
@@ -121,8 +120,15 @@ address   name             access function
 to 0x7FFC
 ========= ================ ====== ==========================================
 
-Writes to ``STATUS`` and the counters are ignored and answered OKAY. Bits
-that the tables below do not list read 0 and ignore writes.
+Writes to ``STATUS`` and the counters are ignored and answered OKAY, except
+that a counter write while ``STATUS.CORE_RESET`` is 1 is answered SLVERR
+(3.8). ``CONTROL`` and ``ERROR_FLAGS`` are written only when
+``s_axi_wstrb[0]`` is 1. Bits that the tables below do not list read 0 and
+ignore writes. Every read answered SLVERR returns 0.
+
+A read of a register outside the weight window returns its value after the
+``clk`` edge that precedes the ``aclk`` edge at which the response is
+registered.
 
 3.2 CONTROL
 -----------
@@ -145,12 +151,17 @@ bits      name         function
                        domain
 ========= ============ ==================================================
 
+``CORE_RESET`` becomes 1 at the second ``aclk`` edge after the second
+``clk`` edge that samples ``rst_n`` low, and 0 at the second ``aclk`` edge
+after the second ``clk`` edge that samples it high.
+
 3.4 ERROR_FLAGS
 ---------------
 
 Each flag is set by its case of 4.2 of the specification and cleared by
-writing 1 to it, or by a core reset. If a case and a clear meet in one
-cycle, the flag stays set.
+writing 1 to it, or by a core reset. A flag is set at the ``clk`` edge that
+accepts its beat. If a case and a clear meet in one cycle, the flag stays
+set.
 
 ========= ================ ==================================================
 bits      name             set by
@@ -205,8 +216,8 @@ condition                                                  response
 ``STATUS.CORE_RESET`` is 1 before the core acknowledges    SLVERR
 ========================================================= ==========
 
-In the last case a write may or may not have been done, and a read returns
-0. An access is never answered OKAY without being done.
+In the last case a write may or may not have been done. An access is never
+answered OKAY without being done.
 
 With the port free, the response valid bit rises after the times in the
 table below. They are counted from the ``aclk`` edge that completes the
@@ -242,14 +253,27 @@ in the same cycle                                     have been accepted, in any
                                                       order. ``s_axi_awready``
                                                       is 0 while an address is
                                                       held, ``s_axi_wready``
-                                                      while data is held
+                                                      while data is held. An
+                                                      address or data word is
+                                                      held from its handshake
+                                                      to the ``aclk`` edge at
+                                                      which its access starts,
+                                                      and ``s_axi_arready`` is
+                                                      0 in the same way while a
+                                                      read address is held
 a write and a read both waiting when the port is      the write is done first,
 free                                                  unless the access done last
                                                       was a write, in which case
                                                       the read is done first.
                                                       A read of the address being
                                                       written returns the value
-                                                      of the access done first
+                                                      of the access done first.
+                                                      A request waits from the
+                                                      ``aclk`` edge after its
+                                                      handshake. Every access
+                                                      counts, SLVERR ones too,
+                                                      and after a register reset
+                                                      the write is done first
 a new request while a response waits for              the request is accepted and
 ``s_axi_bready`` or ``s_axi_rready``                  held, and done after the
                                                       response is taken

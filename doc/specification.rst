@@ -175,7 +175,8 @@ open frame                                and the beat opens a new
                                           closed
 beat without ``pixel_first`` while no     accepted and dropped         STRAY_BEAT
 frame is open
-beat 255 without ``pixel_last``           the frame completes normally MISSING_LAST
+beat 255 without ``pixel_first`` or        the frame completes normally MISSING_LAST
+``pixel_last``
 ========================================= ============================ ==============
 
 A beat that abandons its frame releases no pair, even when it is an odd
@@ -287,11 +288,13 @@ its own reset (8.2).
 Each half of a frame's result moves from the running sums into the output
 buffer at the edge after it is final, provided that the buffer holds no
 beat of an earlier frame, so half 0 moves at edge 16 and half 1 at edge
-17. A finished
-frame that finds the buffer still holding beats waits in the running sums
-and moves as a whole at the first edge at which the buffer is empty. The credit rule
-of 4.3 keeps the next frame out of the accumulators until then.
-``coef_valid`` is registered and masked by ``rst_n``.
+17. ``coef_valid`` is 1 whenever the output buffer holds a beat, so with
+``coef_ready`` at 1 a frame's four beats are accepted at edges 17 to 20. A
+finished frame that finds the buffer still holding beats waits in the
+running sums and moves as a whole at the edge after the one that accepts
+the earlier frame's last beat. The credit rule of 4.3 keeps the next frame
+out of the accumulators until then. ``coef_valid`` is registered and masked
+by ``rst_n``.
 
 7 Weight access
 ===============
@@ -377,9 +380,23 @@ and ``read_half`` is 1. ``read_half`` is used only while ``read_valid`` is
 
 The handshake outputs ``pixel_ready``, ``coef_valid``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are each the AND of their register and the raw reset of their domain. No
-port therefore accepts or offers a transfer while its reset pin is
-asserted, and none does while the logic behind it is still in reset.
+are each the AND of their register and the raw reset of their domain. The
+handshake inputs ``pixel_valid``, ``coef_ready``, ``s_axi_awvalid``,
+``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_bready`` and ``s_axi_rready``
+reach the feeder, the accumulator and the register file through the same
+mask. No port therefore accepts or offers a transfer while its reset pin is
+asserted, and no unit moves on a transfer that its port refused in the two
+edges before the synchronized reset acts. ``pixel_ready`` is 1 after the
+third ``clk`` edge that samples ``rst_n`` high, and ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` after the third ``aclk`` edge that
+samples ``aresetn`` high.
+
+The raw reset pins reach these registers through the masks within one
+period of their clock, as they reach the synchronizers (Cottontail-CMP
+integration notes, section 3). A pin that changes within the setup and hold
+window of a clock edge leaves it open whether that edge takes a transfer,
+and can leave the units behind the port inconsistent until the synchronized
+reset clears them two edges later.
 
 The table below gives the effect of each reset alone.
 

@@ -71,6 +71,26 @@ module cottontail (
 
     assign core_reset = !core_reset_seen_n;
 
+    // Handshakes seen by the units
+    // Each raw reset pin masks the inputs of its handshakes as well as the
+    // outputs, so that no unit takes a transfer that the port refused in the
+    // two edges before the synchronized reset acts.
+    logic feeder_valid;
+    logic accumulator_ready;
+    logic awvalid;
+    logic wvalid;
+    logic arvalid;
+    logic bready;
+    logic rready;
+
+    assign feeder_valid      = pixel_valid & rst_n;
+    assign accumulator_ready = coef_ready & rst_n;
+    assign awvalid           = s_axi_awvalid & aresetn;
+    assign wvalid            = s_axi_wvalid & aresetn;
+    assign arvalid           = s_axi_arvalid & aresetn;
+    assign bready            = s_axi_bready & aresetn;
+    assign rready            = s_axi_rready & aresetn;
+
     // -----------------------------------------------------------------------
     // Pixel feeder
     // -----------------------------------------------------------------------
@@ -103,7 +123,7 @@ module cottontail (
         .rst_n               (core_reset_n),
         .scan_en             (scan_en),
         .pixel_data          (pixel_data),
-        .pixel_valid         (pixel_valid),
+        .pixel_valid         (feeder_valid),
         .pixel_first         (pixel_first),
         .pixel_last          (pixel_last),
         .pixel_ready         (feeder_ready),
@@ -325,7 +345,7 @@ module cottontail (
         .sum_data   (tree_sum),
         .coef_data  (coef_data),
         .coef_valid (accumulator_valid),
-        .coef_ready (coef_ready),
+        .coef_ready (accumulator_ready),
         .frame_sent (frame_sent)
     );
 
@@ -344,22 +364,22 @@ module cottontail (
         .rst_n               (register_reset_n),
         .scan_en             (scan_en),
         .s_axi_awaddr        (s_axi_awaddr),
-        .s_axi_awvalid       (s_axi_awvalid),
+        .s_axi_awvalid       (awvalid),
         .s_axi_awready       (awready),
         .s_axi_wdata         (s_axi_wdata),
         .s_axi_wstrb         (s_axi_wstrb),
-        .s_axi_wvalid        (s_axi_wvalid),
+        .s_axi_wvalid        (wvalid),
         .s_axi_wready        (wready),
         .s_axi_bresp         (s_axi_bresp),
         .s_axi_bvalid        (bvalid),
-        .s_axi_bready        (s_axi_bready),
+        .s_axi_bready        (bready),
         .s_axi_araddr        (s_axi_araddr),
-        .s_axi_arvalid       (s_axi_arvalid),
+        .s_axi_arvalid       (arvalid),
         .s_axi_arready       (arready),
         .s_axi_rdata         (s_axi_rdata),
         .s_axi_rresp         (s_axi_rresp),
         .s_axi_rvalid        (rvalid),
-        .s_axi_rready        (s_axi_rready),
+        .s_axi_rready        (rready),
         .run                 (run),
         .error_clear         (error_clear),
         .core_reset          (core_reset),

@@ -29,6 +29,7 @@ FLAT_TOP_SIGNOFF  ?= $(FLAT_ROOT)/build/signoff/cottontail
 FLAT_TILE_SIGNOFF ?= $(FLAT_ROOT)/build/signoff/tile
 FLAT_RC_CORNERS    = slow slow_1p08V_125C \
                      fast fast_1p32V_m40C
+FLAT_TILE_TOML    ?= $(FLAT_ROOT)/signoff/tile.toml
 
 # ===========================================================================
 # Inputs
@@ -53,7 +54,7 @@ FLAT_STDCELL_LIBS = slow $(FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_SRAM_LIBS    = slow $(FLAT_SRAM_DIR)/$(FLAT_SRAM)_slow_1p08V_125C.lib \
                     fast $(FLAT_SRAM_DIR)/$(FLAT_SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: flat-netlists flat-sram-views flat-timing flat-test
+.PHONY: flat-netlists flat-sram-views flat-timing flat-test flat-verdict
 
 flat-netlists:
 	test -f $(FLAT_TOP_DB)
@@ -88,7 +89,7 @@ FLAT_ENV = FLAT_OUT=$(FLAT_WORK) FLAT_DEV=$(FLAT_DEV) FLAT_THREADS=$(FLAT_THREAD
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
            FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF) \
            FLAT_RC_CORNERS="$(FLAT_RC_CORNERS)" \
-           FLAT_TILE_TOML=$(FLAT_ROOT)/signoff/tile.toml \
+           FLAT_TILE_TOML=$(FLAT_TILE_TOML) \
            FLAT_SIGNOFF_CSV=$(FLAT_ROOT)/runs/signoff.csv
 FLAT_STA = sta -no_init -no_splash -exit $(FLAT_ROOT)/scripts/flat_timing.tcl
 
@@ -112,23 +113,38 @@ flat-timing: flat-netlists flat-sram-views
 	      for mode in $(FLAT_MODES); do cat $(FLAT_WORK)/$${corner}_$$mode.rows; done; \
 	  done; } > $(FLAT_WORK)/summary.txt
 	cat $(FLAT_WORK)/summary.txt
-	@setup=0; hold=0; estimate=0; \
-	for count in $(FLAT_WORK)/*.count; do \
-	    read s h e t < $$count; \
-	    setup=$$((setup + s)); hold=$$((hold + h)); estimate=$$((estimate + e)); \
+	$(call FLAT_VERDICT,$(FLAT_WORK),$(words $(FLAT_CORNERS)) * $(words $(FLAT_MODES)))
+
+# Verdict over the sessions' count files: $(1) folder, $(2) number of
+# sessions. Each file holds setup and hold violating endpoints, missed tile
+# port budgets, the estimate flag and the run time.
+define FLAT_VERDICT
+	@expected=$$(( $(2) )); \
+	found=$$(ls $(1)/*.count 2>/dev/null | wc -l); \
+	if [ $$found -ne $$expected ]; then \
+	    echo "flat-timing: FAIL, $$found of $$expected session results in $(1)"; exit 1; \
+	fi; \
+	setup=0; hold=0; budget=0; estimate=0; \
+	for count in $(1)/*.count; do \
+	    read s h b e t extra < $$count || exit 1; \
+	    case "$$s$$h$$b$$e$$t$$extra" in *[!0-9]*|"") echo "flat-timing: FAIL, unreadable $$count"; exit 1;; esac; \
+	    setup=$$((setup + s)); hold=$$((hold + h)); budget=$$((budget + b)); estimate=$$((estimate + e)); \
 	done; \
-	echo "flat-timing: $$setup setup and $$hold hold violating endpoints in $(words $(FLAT_CORNERS)) corners and $(words $(FLAT_MODES)) modes"; \
+	echo "flat-timing: $$setup setup and $$hold hold violating endpoints, $$budget tile port budgets missed, in $$found sessions"; \
 	if [ $$estimate -gt 0 ]; then echo "flat-timing: estimate without the top's SPEF or clock tree"; fi; \
-	if [ $$((setup + hold)) -gt 0 ] && [ "$(FLAT_FAIL_ON_MISS)" = 1 ]; then \
+	if [ $$((setup + hold + budget)) -gt 0 ] && [ "$(FLAT_FAIL_ON_MISS)" = 1 ]; then \
 	    echo "flat-timing: FAIL (FLAT_FAIL_ON_MISS=0 reports misses without failing)"; exit 1; \
 	fi
+endef
 
 # ===========================================================================
 # Tests
 # ===========================================================================
 
 # Each case breaks one input of a slow functional session, which must then
-# stop with the message given after the case's name.
+# stop with the message given after the case's name. The last case cuts a
+# tile input budget below the layout's arrival, which must fail the verdict
+# with every endpoint still inside its slack.
 FLAT_CASE_DIR  = $(FLAT_WORK)/cases
 FLAT_SLOW_SPEF = $(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(FLAT_RC_CORNERS)).spef
 FLAT_CASES     = missing_tile:"instance u_tile2 is missing" \
@@ -171,3 +187,24 @@ flat-test: flat-netlists flat-sram-views
 	    fi; \
 	    echo "flat-test: $$name stopped as expected ($$expected)"; \
 	done
+	sed -f $(FLAT_ROOT)/tests/cases/flat_budget_tight.sed $(FLAT_TILE_TOML) > $(FLAT_CASE_DIR)/budget_tight.toml
+	! cmp -s $(FLAT_TILE_TOML) $(FLAT_CASE_DIR)/budget_tight.toml
+	rm -rf $(FLAT_CASE_DIR)/budget_tight && mkdir -p $(FLAT_CASE_DIR)/budget_tight
+	env $(FLAT_ENV) FLAT_OUT=$(FLAT_CASE_DIR)/budget_tight FLAT_CORNER=slow FLAT_MODE=func \
+	    FLAT_SDC=$(FLAT_ROOT)/constraints/cottontail_func.sdc \
+	    FLAT_TILE_TOML=$(FLAT_CASE_DIR)/budget_tight.toml \
+	    $(FLAT_STA) > $(FLAT_CASE_DIR)/budget_tight.log 2>&1
+	@read setup hold budget rest < $(FLAT_CASE_DIR)/budget_tight/slow_func.count; \
+	if [ "$$setup $$hold" != "0 0" ] || [ "$$budget" -eq 0 ]; then \
+	    echo "flat-test: budget_tight gave $$setup setup, $$hold hold and $$budget budget misses, not budget misses alone"; \
+	    exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory flat-verdict FLAT_VERDICT_DIR=$(FLAT_CASE_DIR)/budget_tight \
+	        FLAT_VERDICT_SESSIONS=1; then \
+	    echo "flat-test: budget_tight passed the verdict with missed budgets"; exit 1; \
+	fi
+	@echo "flat-test: budget_tight failed the verdict on budget misses alone"
+
+# The verdict alone, on one folder of session results
+flat-verdict:
+	$(call FLAT_VERDICT,$(FLAT_VERDICT_DIR),$(FLAT_VERDICT_SESSIONS))

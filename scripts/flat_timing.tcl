@@ -650,6 +650,7 @@ set port_groups {
 # functional mode, where scan_en holds the flops on their data inputs.
 # scan_en itself is held constant in both modes, so it carries none.
 set optional [dict create func {scan_in scan_out} shift {}]
+set budget_misses 0
 
 rule "(d) Tile port budgets"
 line "Inputs: latest arrival after the tile's mean clock arrival, against the group's budget."
@@ -695,6 +696,12 @@ foreach tile $tiles {
             set margin [expr {$time - $budget}]
             set detail [format "required %.3f, budget %.3f" $time $budget]
         }
+        # A group that misses its budget fails the run like a slack miss,
+        # because the tile was closed against that budget alone.
+        if {$margin < 0} {
+            incr budget_misses
+            append detail ", MISSED"
+        }
         set setup [worst $setup_paths]
         set hold [worst $hold_paths]
         line [format "%-8s %-9s %-4s %8.3f %8.3f %+8.3f %8s %8s %6d" $tile $group $direction $time $budget \
@@ -702,6 +709,8 @@ foreach tile $tiles {
         row budget $tile/$group $setup $hold [llength $setup_paths] [format "%s, margin %+.3f" $detail $margin]
     }
 }
+
+line "Tile port budgets missed: $budget_misses"
 
 # ===========================================================================
 # (e) Worst slack overall and inside each tile
@@ -775,8 +784,8 @@ file rename -force $stem.rpt.tmp $stem.rpt
 file rename -force $stem.rows.tmp $stem.rows
 
 set stream [open $stem.count w]
-puts $stream "$setup_violations $hold_violations $estimate $elapsed"
+puts $stream "$setup_violations $hold_violations $budget_misses $estimate $elapsed"
 close $stream
-puts [format "flat_timing: %s %s setup %s ns, hold %s ns, %d setup and %d hold violating endpoints, %d s%s" \
+puts [format "flat_timing: %s %s setup %s ns, hold %s ns, %d setup and %d hold violating endpoints, %d tile port budgets missed, %d s%s" \
     $corner $mode [slack_text [worst $setup_paths]] [slack_text [worst $hold_paths]] \
-    $setup_violations $hold_violations $elapsed [expr {$estimate ? ", estimate" : ""}]]
+    $setup_violations $hold_violations $budget_misses $elapsed [expr {$estimate ? ", estimate" : ""}]]

@@ -91,6 +91,20 @@ reason = "scan chains are stitched in the layout flow; the RTL ties the top's sc
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_feeder.*", "u_accumulator.*"]
+modes  = ["func"]
+reason = "the raw core reset masks the pixel and coefficient handshakes that the feeder and the accumulator take, as it masks the port's outputs, so no unit moves on a transfer that the port refused (block specification, section 8.2); the paths are bounded by one clk period, and the synchronized reset clears these registers two edges after the pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["aresetn"]
+to     = ["u_registers.*"]
+modes  = ["func"]
+reason = "the raw register reset masks the AXI valid and ready inputs that the register file takes, as it masks the port's outputs, so no access starts on a transfer that the port refused (block specification, section 8.2); the paths are bounded by one aclk period, and the synchronized reset clears these registers two aclk edges after the pin"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
