@@ -159,11 +159,19 @@ handoff: top-views
 # Continuous integration
 # ===========================================================================
 
-CI_OUT     = $(CURDIR)/build/ci
+CI_OUT      = $(CURDIR)/build/ci
 TILE_PLACED = $(TILE_RESULTS)/3_3_place_gp.odb
-TOP_SYNTH   = $(CURDIR)/build/cottontail/results/ihp-sg13g2/cottontail/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-function ci-formal ci-flow ci-early ci-floorplan ci-reset ci-handoff-gds ci-antenna
+# The top is built in a folder of its own on the placed tile's views, since
+# CI has no routed tile and the committed estimate has another outline. The
+# placed tile's outline and pins are those of its floorplan.
+CI_TILE_VIEWS = $(CI_OUT)/tile-views
+CI_TOP_WORK  ?= $(CI_OUT)/cottontail-flow
+CI_TOP        = $(MAKE) --no-print-directory TOP_WORK=$(CI_TOP_WORK) TOP_VIEWS=$(CI_TILE_VIEWS)
+TOP_SYNTH     = $(CI_TOP_WORK)/results/ihp-sg13g2/cottontail/base/1_2_yosys.v
+
+.PHONY: ci ci-model ci-function ci-formal ci-flow ci-tile-views ci-early ci-floorplan ci-reset \
+        ci-handoff-gds ci-antenna
 
 ci: ci-model ci-function ci-formal ci-reset ci-flow ci-early ci-floorplan ci-handoff-gds ci-antenna
 
@@ -187,16 +195,26 @@ ci-reset:
 	$(MAKE) --no-print-directory sim-reset-x
 	$(MAKE) --no-print-directory sim-reset-x-cases
 
-# The tile is placed and the top synthesized
-ci-flow: tile-place top-synth
+# The tile is placed, and the top synthesized and floorplanned
+ci-flow: ci-tile-views
+	$(CI_TOP) top-floorplan
+
+# The flow writes the views beside the tile's results, from where they are
+# moved to CI's folder.
+ci-tile-views: tile-place
+	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp
+	rm -rf $(CI_TILE_VIEWS) && mkdir -p $(CI_TILE_VIEWS)
+	mv $(addprefix $(TILE_RESULTS)/,tile.lef tile_slow.lib tile_fast.lib) $(CI_TILE_VIEWS)/
 
 ci-early: ci-flow
 	signoff run signoff/tile.toml --early $(TILE_PLACED) --out $(CI_OUT)/tile-early
 	signoff run signoff/cottontail.toml --early $(TOP_SYNTH) --out $(CI_OUT)/cottontail-early
 
+# Floorplan and scan targets of both levels, and their bad inputs
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory tile-check
-	$(MAKE) --no-print-directory test-floorplan-check
+	$(CI_TOP) top-check
+	$(MAKE) --no-print-directory test-floorplan-check TOP_WORK=$(CI_TOP_WORK)
 
 # The hand-off GDS's boundary on made-up layouts, good and bad
 ci-handoff-gds:

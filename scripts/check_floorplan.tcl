@@ -1,5 +1,5 @@
 # ===========================================================================
-# check_floorplan.tcl  Floorplan and scan checks on a placed database
+# check_floorplan.tcl  Floorplan and scan checks on a flow database
 # ===========================================================================
 
 source $::env(CHECK_TABLE)
@@ -96,6 +96,39 @@ if {[dict exists $checks placed]} {
         [format "%.1f%% of the core as placed, limit %s%%" $percent $ceiling]
 }
 
+if {[dict exists $checks outline]} {
+    set target [dict get $checks outline]
+    set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    set matched 1
+    foreach value $outline wanted $target {
+        if {abs($value - $wanted) > 0.005} {
+            set matched 0
+        }
+    }
+    report outline $matched "die $outline um, target $target"
+}
+
+# Standard cells against the rows that are left, taps in. Global placement
+# cannot spread them thinner than this.
+if {[dict exists $checks density]} {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    }
+    set ceiling [setting [dict get $checks density setting]]
+    set density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+    report "row density" [expr {$row_area > 0 && $density <= $ceiling}] \
+        [format "%.3f of %.0f um2 of rows, limit %s" $density [expr {$row_area / $dbu / $dbu}] $ceiling]
+}
+
 # ===========================================================================
 # Pins
 # ===========================================================================
@@ -107,6 +140,13 @@ proc pin_edge {box} {
     if {[$box xMin] == [$die xMin]} { return west }
     if {[$box xMax] == [$die xMax]} { return east }
     return inside
+}
+
+proc along_edge {box edge} {
+    if {$edge in {north south}} {
+        return [list [$box xMin] [$box xMax]]
+    }
+    return [list [$box yMin] [$box yMax]]
 }
 
 proc corner_distance {box corner} {
@@ -136,8 +176,15 @@ foreach row [dict get $checks pins] {
         continue
     }
     lappend listed {*}$names
+    set wanted_edge [dict get $row edge]
+    set ranged [dict exists $row range]
+    if {$ranged} {
+        lassign [dict get $row range] low high
+    }
     set wrong {}
     set farthest 0
+    set lowest  {}
+    set highest {}
     foreach name $names {
         set pins [[$block findBTerm $name] getBPins]
         if {![llength $pins]} {
@@ -147,18 +194,34 @@ foreach row [dict get $checks pins] {
         foreach pin $pins {
             foreach box [$pin getBoxes] {
                 set edge [pin_edge $box]
-                set distance [corner_distance $box [dict get $row corner]]
-                set farthest [expr {max($farthest, $distance)}]
-                if {$edge ne [dict get $row edge]} {
+                if {$edge ne $wanted_edge} {
                     lappend wrong "$name on $edge"
-                } elseif {$distance > [dict get $row span] * $dbu} {
-                    lappend wrong "$name [um $distance] um from the [dict get $row corner] corner"
+                } elseif {$ranged} {
+                    lassign [along_edge $box $edge] start end
+                    set lowest  [expr {$lowest eq {} ? $start : min($lowest, $start)}]
+                    set highest [expr {$highest eq {} ? $end : max($highest, $end)}]
+                    if {$start < $low * $dbu || $end > $high * $dbu} {
+                        lappend wrong "$name at [um $start] um"
+                    }
+                } else {
+                    set distance [corner_distance $box [dict get $row corner]]
+                    set farthest [expr {max($farthest, $distance)}]
+                    if {$distance > [dict get $row span] * $dbu} {
+                        lappend wrong "$name [um $distance] um from the [dict get $row corner] corner"
+                    }
                 }
             }
         }
     }
-    set figure [format "%d pins, %s edge, up to %s um from the %s corner (limit %s)" \
-        [llength $names] [dict get $row edge] [um $farthest] [dict get $row corner] [dict get $row span]]
+    if {$ranged && $lowest ne {}} {
+        set figure [format "%d pins, %s edge, from %s to %s um (limit %s to %s)" [llength $names] \
+            $wanted_edge [um $lowest] [um $highest] $low $high]
+    } elseif {$ranged} {
+        set figure [format "%d pins, none on the %s edge" [llength $names] $wanted_edge]
+    } else {
+        set figure [format "%d pins, %s edge, up to %s um from the %s corner (limit %s)" \
+            [llength $names] $wanted_edge [um $farthest] [dict get $row corner] [dict get $row span]]
+    }
     if {[llength $wrong]} {
         append figure ", [llength $wrong] off: [lindex $wrong 0]"
     }
@@ -185,6 +248,13 @@ set top_level [level $top_layer]
 set routing_top [setting MAX_ROUTING_LAYER]
 report "routing top layer" [expr {[level $routing_top] <= $top_level}] \
     "MAX_ROUTING_LAYER $routing_top, limit $top_layer"
+
+if {[dict exists $checks layers routing]} {
+    lassign [dict get $checks layers routing] bottom top
+    set routing_bottom [setting MIN_ROUTING_LAYER]
+    report "routing layers" [expr {$routing_bottom eq $bottom && $routing_top eq $top}] \
+        "MIN_ROUTING_LAYER $routing_bottom, MAX_ROUTING_LAYER $routing_top, target $bottom to $top"
+}
 
 proc shape_level {shape} {
     if {[$shape isVia]} {
@@ -304,15 +374,71 @@ report "no asynchronous reset" [expr {$flops > 0 && ![llength $cleared]}] \
     [format "%d of %d flops with RESET_B not tied high%s" [llength $cleared] $flops \
         [expr {[llength $cleared] ? ", first [lindex $cleared 0]" : ""}]]
 
+# Chain count and clocks, and the macros' chains wired to their own ports
+if {[dict exists $checks chains]} {
+    set chain_clocks [dict get $checks chains clocks]
+    set stitched [setting SCAN_CHAIN_CLOCKS]
+    set wrong {}
+    if {$stitched ne $chain_clocks} {
+        lappend wrong "SCAN_CHAIN_CLOCKS is {$stitched}"
+    }
+    lassign [dict get $checks chains ports] in_port out_port
+    set chains [llength $chain_clocks]
+    dict for {instance indices} [dict get $checks chains macros] {
+        incr chains [llength $indices]
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL"} {
+            lappend wrong "no $instance"
+            continue
+        }
+        set pin 0
+        foreach chain $indices {
+            foreach port [list $in_port $out_port] {
+                set reached {}
+                set iterm [$inst findITerm "$port\[$pin\]"]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    set reached [lmap term [[$iterm getNet] getBTerms] {$term getName}]
+                }
+                if {"$port\[$chain\]" ni $reached} {
+                    lappend wrong "$instance/$port\[$pin\] not on $port\[$chain\]"
+                }
+            }
+            incr pin
+        }
+    }
+    foreach port [list $in_port $out_port] {
+        set width [llength [matching $signal_terms [list "$port\\\[*"]]]
+        if {$width != $chains} {
+            lappend wrong "$width $port ports"
+        }
+    }
+    report chains [expr {![llength $wrong]}] \
+        [format "%d chains, %d stitched on {%s}, %d through macros, %d off%s" $chains [llength $stitched] \
+            $stitched [expr {$chains - [llength $chain_clocks]}] \
+            [llength $wrong] [expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]]
+}
+
 # ===========================================================================
 # Keep-outs
 # ===========================================================================
 
 # Global placement leaves cells up to a bin off the rows until they are
-# legalized, so a cell's centre is held to the core.
+# legalized, so a cell's centre is held to the core. A floorplan has its
+# macros and taps placed and its other cells not yet.
+set floorplan [expr {[dict exists $checks stage] && [dict get $checks stage] eq "floorplan"}]
 set outside {}
+set unplaced 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set macro [[$inst getMaster] isBlock]
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        if {$floorplan && !$macro} {
+            incr unplaced
+        } else {
+            lappend outside "[$inst getName] unplaced"
+        }
+        continue
+    }
+    if {$macro && !$floorplan} {
         continue
     }
     set box [$inst getBBox]
@@ -321,13 +447,18 @@ foreach inst [$block getInsts] {
     if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
         lappend outside [$inst getName]
     }
-    if {[$inst getPlacementStatus] eq "NONE"} {
-        lappend outside "[$inst getName] unplaced"
-    }
 }
 report "cells in core" [expr {![llength $outside]}] \
-    [format "%d cell centres outside the core%s" [llength $outside] \
+    [format "%d cell centres outside the core%s%s" [llength $outside] \
+        [expr {$floorplan ? ", $unplaced cells left to placement" : ""}] \
         [expr {[llength $outside] ? ", first [lindex $outside 0]" : ""}]]
+
+proc overlaps {box region} {
+    global dbu
+    lassign $region x0 y0 x1 y1
+    return [expr {[$box xMax] > $x0 * $dbu && [$box yMax] > $y0 * $dbu &&
+                  [$box xMin] < $x1 * $dbu && [$box yMin] < $y1 * $dbu}]
+}
 
 proc covers {box region} {
     global dbu
@@ -345,10 +476,12 @@ foreach row [dict get $checks blockages] {
         }
     }
     set open {}
+    set layers 0
     foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} {
+        if {[$layer getType] ni {ROUTING CUT}} {
             continue
         }
+        incr layers
         set covered 0
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
@@ -360,9 +493,23 @@ foreach row [dict get $checks blockages] {
             lappend open [$layer getName]
         }
     }
-    report "blockage [dict get $row name]" [expr {$placement && ![llength $open]}] \
-        [format "placement %s, routing open on %s" [expr {$placement ? "blocked" : "open"}] \
-            [expr {[llength $open] ? [join $open {, }] : "no layer"}]]
+    set rows 0
+    foreach site_row [$block getRows] {
+        if {[overlaps [$site_row getBBox] $region]} {
+            incr rows
+        }
+    }
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "NONE" && [overlaps [$inst getBBox] $region]} {
+            lappend inside [$inst getName]
+        }
+    }
+    report "blockage [dict get $row name]" [expr {$placement && ![llength $open] && !$rows && ![llength $inside]}] \
+        [format "placement %s, open on %s of %d layers, %d rows, %d cells%s" \
+            [expr {$placement ? "blocked" : "open"}] \
+            [expr {[llength $open] ? [join $open {, }] : "none"}] $layers $rows [llength $inside] \
+            [expr {[llength $inside] ? ", first [lindex $inside 0]" : ""}]]
 }
 
 # ===========================================================================
@@ -373,16 +520,27 @@ foreach row [dict get $checks macros] {
     set found 0
     set wrong {}
     foreach inst [$block getInsts] {
-        if {[string match [dict get $row instances] [$inst getName]]} {
-            incr found
-            if {[$inst getOrient] ne [dict get $row orientation]} {
-                lappend wrong "[$inst getName] [$inst getOrient]"
+        if {![[$inst getMaster] isBlock] || ![string match [dict get $row instances] [$inst getName]]} {
+            continue
+        }
+        incr found
+        if {[$inst getOrient] ne [dict get $row orientation]} {
+            lappend wrong "[$inst getName] [$inst getOrient]"
+        }
+        if {[dict exists $row region]} {
+            lassign [dict get $row region] x0 y0 x1 y1
+            set box [$inst getBBox]
+            if {[$box xMin] < $x0 * $dbu || [$box yMin] < $y0 * $dbu ||
+                [$box xMax] > $x1 * $dbu || [$box yMax] > $y1 * $dbu} {
+                lappend wrong "[$inst getName] at [um [$box xMin]] [um [$box yMin]]"
             }
         }
     }
-    report "orientation [dict get $row instances]" [expr {$found > 0 && ![llength $wrong]}] \
-        [format "%d instances, %d not %s%s" $found [llength $wrong] [dict get $row orientation] \
-            [expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]]
+    set count [expr {[dict exists $row count] ? [dict get $row count] : $found}]
+    report "orientation [dict get $row instances]" [expr {$found > 0 && $found == $count && ![llength $wrong]}] \
+        [format "%d of %d instances, target %s%s, %d off%s" $found $count [dict get $row orientation] \
+            [expr {[dict exists $row region] ? " in {[dict get $row region]}" : ""}] \
+            [llength $wrong] [expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}]]
 }
 
 puts "check_floorplan: $failures failed"

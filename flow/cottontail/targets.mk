@@ -249,3 +249,19 @@ top-test-grt:
 	    $(TOP_RUN) RUN_SCRIPT=$(TOP_FLOW_DIR)/test_grt.tcl \
 	        RUN_LOG_NAME_STEM=test_grt_$$case GRT_CASE=$$case || exit 1; \
 	done
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+# Floorplan and scan targets on the floorplan, with the grid built. A
+# settings file other than config.mk can be given as TOP_CHECK_CONFIG.
+TOP_CHECK_DB     ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_CHECK_CONFIG ?= $(TOP_FLOW_DIR)/config.mk
+
+.PHONY: top-check
+
+top-check:
+	$(TOP_RUN) DESIGN_CONFIG=$(TOP_CHECK_CONFIG) RUN_SCRIPT=$(TOP_ROOT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_TABLE=$(TOP_FLOW_DIR)/floorplan_checks.tcl CHECK_DB=$(TOP_CHECK_DB)

@@ -2,8 +2,8 @@
 # floorplan_checks.tcl  Tile floorplan and scan targets
 # ===========================================================================
 
-# The top lists its SRAM and tile orientations under macros and its notch
-# under blockages, in the same form.
+# The tile holds no macro and no keep-out. The top's table lists its SRAM
+# and tile orientations under macros and its notch under blockages.
 set checks {
     utilization {setting TILE_UTILIZATION tolerance 1.0 stage floorplan}
     placed      {max 70.0}
