@@ -37,7 +37,8 @@
       "+test=counts",
       "+test=axi",
       "+test=run",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=refused"
     ]
   },
   "spec": "doc/specification.rst",

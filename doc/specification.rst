@@ -701,6 +701,21 @@ handshake outputs masked       resets    ``pixel_ready`` and ``coef_valid`` chec
                                          ``s_axi`` handshake outputs in every
                                          ``aclk`` cycle, of every reset after the
                                          start
+handshake inputs masked        refused   each reset pin falling a quarter cycle
+                                         after a ``clk`` edge, at both phases of
+                                         ``aclk``, with a transfer offered at the
+                                         pins from the fall. Core resets offer a
+                                         stray beat, a fourth coefficient beat, a
+                                         beat 0 and beat 254, each under a read of
+                                         ``STATUS``, ``ERROR_FLAGS``,
+                                         ``FRAME_COUNT`` or an error count whose
+                                         response samples the two edges before
+                                         the synchronized reset, which must
+                                         return the value before the fall.
+                                         Register resets offer a weight write, a
+                                         ``CONTROL`` write of ``run`` and an
+                                         ``ERROR_FLAGS`` clear with a read and both
+                                         response readies, none of which may act
 first cycle after ``aresetn``  resets    a read held through the reset, presented
                                          at the first ``aclk`` edge after the
                                          release, must not be accepted earlier
@@ -735,6 +750,13 @@ status read                              back during one core reset, about every
 The bench starts its registers from zero. Random register contents at the
 start are left to the gate-level simulation of sign-off, which repeats
 every run from random states.
+
+Run ``refused`` fails on an RTL copy that feeds the units the raw
+handshake inputs (``bench_refused_counted``). It still passes when only
+``s_axi_arvalid``, ``s_axi_bready`` and ``s_axi_rready`` reach the
+register file unmasked, since a read taken or a response retired inside
+the reset leaves no state that the pins show after the synchronized reset
+acts. No run checks those three masks.
 
 The sign-off mutants check, with its default draw, left three survivors
 on this RTL, which the table below gives. Two change an output for inputs

@@ -323,6 +323,8 @@ module cottontail_tb;
   // reset state
   bit          armed              = 1'b0;
   bit          junk               = 1'b0;
+  bit          stream_forced      = 1'b0;
+  bit          port_forced        = 1'b0;
   bit          core_in_reset      = 1'b0;
   int          core_wait          = 0;
   int          core_resets        = 0;
@@ -525,6 +527,15 @@ module cottontail_tb;
       coef_quiet = cycle + 64;
     end
 
+    // pins driven by the test
+    if (stream_forced) begin
+      if (pixel_valid && pixel_ready)
+        fail("a pixel beat offered by the test was transferred");
+      if (coef_valid && coef_ready)
+        fail("a coefficient beat was transferred to the test");
+      return;
+    end
+
     // pixel source
     if (!source_presenting && source_beat.size() != 0 && edge_next >= source_not_before &&
         chance(source_percent))
@@ -692,6 +703,8 @@ module cottontail_tb;
       axi_in_reset = 1'b1;
       b_waiting    = 1'b0;
       r_waiting    = 1'b0;
+      if (port_forced)
+        return;
       drive_requests(edge_next, hold_through_reset);
       s_axi_bready = 1'b1;
       s_axi_rready = 1'b1;
@@ -2524,6 +2537,265 @@ module cottontail_tb;
   endtask
 
   // =========================================================================
+  // Test refused
+  // =========================================================================
+
+  localparam int OFFER_STRAY_BEAT  = 0;
+  localparam int OFFER_FOURTH_COEF = 1;
+  localparam int OFFER_FIRST_BEAT  = 2;
+  localparam int OFFER_BEAT_254    = 3;
+
+  localparam int WRITE_WEIGHT      = 0;
+  localparam int WRITE_RUN         = 1;
+  localparam int WRITE_CLEAR       = 2;
+
+  localparam logic [14:0] CORE_REGISTERS [5] = '{STATUS, ERROR_FLAGS, FRAME_COUNT, ERROR_COUNT0,
+                                                 ERROR_COUNT1};
+
+  function automatic string offer_name(int offer);
+    case (offer)
+      OFFER_STRAY_BEAT:  return "stray beat";
+      OFFER_FOURTH_COEF: return "fourth coefficient beat";
+      OFFER_FIRST_BEAT:  return "beat 0";
+      default:           return "beat 254";
+    endcase
+  endfunction
+
+  function automatic string write_name(int write);
+    case (write)
+      WRITE_WEIGHT: return "weight write";
+      WRITE_RUN:    return "CONTROL write of run = 1";
+      default:      return "ERROR_FLAGS clear";
+    endcase
+  endfunction
+
+  function automatic string phase_name(bit on_aclk);
+    if (on_aclk)
+      return "an aclk edge";
+    return "a clk-only edge";
+  endfunction
+
+  function automatic string register_name(logic [14:0] addr);
+    case (addr)
+      CONTROL:      return "CONTROL";
+      STATUS:       return "STATUS";
+      ERROR_FLAGS:  return "ERROR_FLAGS";
+      FRAME_COUNT:  return "FRAME_COUNT";
+      ERROR_COUNT0: return "ERROR_COUNT0";
+      ERROR_COUNT1: return "ERROR_COUNT1";
+      default:      return $sformatf("0x%04h", addr);
+    endcase
+  endfunction
+
+  // core register as the bench model gives it, with no core reset seen
+  function automatic logic [31:0] model_register(logic [14:0] addr);
+    case (addr)
+      STATUS:       return {31'h0, held == 0 && held_maybe == 0};
+      ERROR_FLAGS:  return {28'h0, model_flags};
+      FRAME_COUNT:  return 32'(model_frames);
+      ERROR_COUNT0: return {16'(model_count[EARLY_LAST]), 16'(model_count[FIRST_ABANDON])};
+      default:      return {16'(model_count[MISSING_LAST]), 16'(model_count[STRAY_BEAT])};
+    endcase
+  endfunction
+
+  // rst_n falls a quarter cycle after edge F, and the test offers a transfer
+  // on the pins from the same moment. The synchronized reset acts at edge
+  // F + 3, so no unit may move at F + 1 or F + 2. The read is accepted at F
+  // or F + 1, whichever is an aclk edge, so that its response at F + 2 or
+  // F + 3 samples the register after one of those two edges.
+  task automatic core_refused_trial(int offer, bit on_aclk, logic [14:0] addr);
+    int          fall;
+    int          accept_edge;
+    int          first;
+    int          id;
+    logic [31:0] expected;
+    string       where;
+
+    where = $sformatf("%s offered from a core reset after %s, %s read", offer_name(offer),
+                      phase_name(on_aclk), register_name(addr));
+
+    // state before the fall
+    case (offer)
+      OFFER_FOURTH_COEF: begin
+        first = coef_beats;
+        queue_frame(0);
+        wait_sent(where);
+
+        // The third beat is transferred at the coming edge, and coef_ready
+        // falls at the falling edge after it.
+        while (coef_beats < first + 3) @(stepped);
+        coef_hold = 1'b1;
+      end
+      OFFER_BEAT_254: begin
+        queue_beats(0, 254, 1'b1);
+        wait_sent(where);
+      end
+      default: ;
+    endcase
+    expected = model_register(addr);
+    read_expect(addr, expected, OKAY, {where, ", before the reset"});
+    if (!pixel_ready || coef_valid != (offer == OFFER_FOURTH_COEF))
+      fatal($sformatf("bench: %s: pixel_ready %b and coef_valid %b before the reset", where, pixel_ready,
+                      coef_valid));
+
+    // reset with the transfer offered
+    fall        = next_aclk_edge(cycle + 6) + (on_aclk ? 0 : 1);
+    accept_edge = on_aclk ? fall : fall + 1;
+    id = post_read(addr, accept_edge);
+    while (cycle < fall) after_edge();
+    rst_n         = 1'b0;
+    stream_forced = 1'b1;
+    pixel_valid   = offer != OFFER_FOURTH_COEF;
+    pixel_first   = offer == OFFER_FIRST_BEAT;
+    pixel_last    = 1'b0;
+    pixel_data    = 48'({$urandom, $urandom});
+    coef_ready    = offer == OFFER_FOURTH_COEF;
+    repeat (RESET_CYCLES) after_edge();
+    pixel_valid   = 1'b0;
+    coef_ready    = 1'b0;
+    coef_hold     = 1'b0;
+    stream_forced = 1'b0;
+    rst_n         = 1'b1;
+
+    // read in the window
+    wait_read(id);
+    if (rd_ar_edge[id] != accept_edge || rd_v_edge[id] != accept_edge + 2)
+      fail($sformatf("bench: %s: read accepted at edge %0d and answered at %0d, not %0d and %0d", where,
+                     rd_ar_edge[id], rd_v_edge[id], accept_edge, accept_edge + 2));
+    else if (rd_resp[id] != OKAY || rd_data[id] !== expected)
+      fail($sformatf("%s: answered %h (%b) at edge %0d after rst_n fell at edge %0d, expected %h (OKAY)",
+                     where, rd_data[id], rd_resp[id], rd_v_edge[id], fall, expected));
+
+    wait_idle(where);
+    check_status_model({where, ", after the reset"});
+  endtask
+
+  // aresetn falls a quarter cycle after edge F, and the test offers a write
+  // on AW and W, a read of the same address on AR and both response readies
+  // from the same moment, and withdraws the requests before the release.
+  // The port refuses all of them, so none may take effect.
+  task automatic port_refused_trial(int write, bit on_aclk, int beat0_offset);
+    int          release_at;
+    int          fall;
+    int          index;
+    int          upper;
+    logic [14:0] addr;
+    logic [31:0] data;
+    string       where;
+
+    where = $sformatf("%s offered from a register reset after %s", write_name(write), phase_name(on_aclk));
+    if (write == WRITE_RUN)
+      where = $sformatf("%s, beat 0 at edge %0d after the fall", where, beat0_offset);
+
+    // A core reset first clears the counts, so that a frame processed in
+    // one trial is reported by that trial alone.
+    pulse_reset(1'b1, 1'b0, release_at);
+    wait_idle(where);
+
+    // request
+    case (write)
+      WRITE_WEIGHT: begin
+        index = 256 * $urandom_range(7, 0) + $urandom_range(255, 0);
+        upper = $urandom_range(1, 0);
+        addr  = weight_addr(index, upper);
+        data  = ~weight_reg(shadow[index], upper);
+      end
+      WRITE_RUN: begin
+        addr = CONTROL;
+        data = 32'h1;
+      end
+      default: begin
+        queue_raw(1'b0, 1'b0, 48'($urandom));
+        wait_sent(where);
+        wait_cycles(8);
+        read_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, OKAY, {where, ", before the reset"});
+        addr = ERROR_FLAGS;
+        data = 32'hF;
+      end
+    endcase
+
+    // reset with the requests offered
+    fall = next_aclk_edge(cycle + 6) + (on_aclk ? 0 : 1);
+    if (write == WRITE_RUN) begin
+      source_not_before = fall + beat0_offset;
+      queue_frame(beat0_offset & 1);
+    end
+    while (cycle < fall) after_edge();
+    aresetn       = 1'b0;
+    port_forced   = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = addr;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = addr;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    repeat (RESET_CYCLES) after_edge();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    port_forced   = 1'b0;
+    aresetn       = 1'b1;
+
+    // nothing done
+    wait_idle(where);
+    read_expect(CONTROL, 32'h0, OKAY, {where, ", CONTROL"});
+    case (write)
+      WRITE_WEIGHT: check_word(index, {where, ", word"});
+      WRITE_RUN: begin
+        wait_stream(where);
+        if (beat0_last_edge != fall + beat0_offset)
+          fail($sformatf("bench: %s: beat 0 accepted at edge %0d, not %0d", where, beat0_last_edge,
+                         fall + beat0_offset));
+      end
+      default: begin
+        read_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, OKAY, {where, ", ERROR_FLAGS"});
+        write_expect(ERROR_FLAGS, 32'h1 << STRAY_BEAT, 4'hF, OKAY, {where, ", clear after the reset"});
+        model_flags[STRAY_BEAT] = 1'b0;
+      end
+    endcase
+    check_status_model(where);
+  endtask
+
+  task automatic test_refused();
+    int          core_trials;
+    int          port_trials;
+
+    load_case("small");
+    start_bench(1'b0);
+    load_weights();
+
+    // core reset
+    set_run(1'b1);
+    core_trials = 0;
+    for (int offer = OFFER_STRAY_BEAT; offer <= OFFER_BEAT_254; offer++)
+      for (int on_aclk = 1; on_aclk >= 0; on_aclk--)
+        foreach (CORE_REGISTERS[k]) begin
+          core_refused_trial(offer, on_aclk, CORE_REGISTERS[k]);
+          core_trials++;
+        end
+
+    // register reset
+    set_run(1'b0);
+    port_trials = 0;
+    for (int on_aclk = 1; on_aclk >= 0; on_aclk--) begin
+      port_refused_trial(WRITE_WEIGHT, on_aclk, 0);
+      port_refused_trial(WRITE_CLEAR, on_aclk, 0);
+      port_trials += 2;
+
+      // run is sampled only at beat 0, so beat 0 is swept over the reset
+      for (int offset = 1; offset <= RESET_CYCLES + 2; offset++) begin
+        port_refused_trial(WRITE_RUN, on_aclk, offset);
+        port_trials++;
+      end
+    end
+    note($sformatf("%0d core reset trials and %0d register reset trials with refused transfers",
+                   core_trials, port_trials));
+  endtask
+
+  // =========================================================================
   // Response times
   // =========================================================================
 
@@ -2667,6 +2939,7 @@ module cottontail_tb;
       "axi":      test_axi();
       "run":      test_run();
       "resets":   test_resets();
+      "refused":  test_refused();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -193,6 +193,7 @@ SIM_BENCH_FAILS_bench_early_last_wraps    = test=counts
 SIM_BENCH_FAILS_bench_first_abandon_wraps = test=counts
 SIM_BENCH_FAILS_bench_flags_unreset       = test=resets,seed=2
 SIM_BENCH_FAILS_bench_leading_twelve      = test=corners
+SIM_BENCH_FAILS_bench_refused_counted     = test=refused
 SIM_BENCH_FAILS_bench_tile_leading_twelve = test=corners
 SIM_BENCH_FAILS_bench_tree_zero_eight     = test=corners
 SIM_BENCH_FAILS_bench_write_late          = test=axi
