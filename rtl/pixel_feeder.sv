@@ -65,6 +65,29 @@ module pixel_feeder (
     assign second_half  = read_valid & !read_half;
 
     // -----------------------------------------------------------------------
+    // Steps from the registered state
+    // -----------------------------------------------------------------------
+
+    // The increments are made in a block of their own, so that synthesis
+    // cannot fold the late beat classification into their carry chains.
+    // The pixel pins arrive after a crossing of the weight block, and
+    // folded in they rippled through every bit.
+    logic [7:0] beat_step;
+    logic [1:0] held;
+    logic [1:0] held_up;
+    logic [1:0] held_down;
+    logic [1:0] held_down_two;
+
+    feeder_steps u_steps (
+        .beat_index    (beat_index),
+        .held          (held),
+        .beat_step     (beat_step),
+        .held_up       (held_up),
+        .held_down     (held_down),
+        .held_down_two (held_down_two)
+    );
+
+    // -----------------------------------------------------------------------
     // Frame state
     // -----------------------------------------------------------------------
 
@@ -94,7 +117,7 @@ module pixel_feeder (
             if (opens)
                 beat_index <= 8'd1;
             else if (continues)
-                beat_index <= beat_index + 8'd1;
+                beat_index <= beat_step;
         end
     end
 
@@ -102,7 +125,6 @@ module pixel_feeder (
     // Frame credit
     // -----------------------------------------------------------------------
 
-    logic [1:0] held;
     logic [1:0] held_next;
     logic       credit_take;
     logic       credit_abandon;
@@ -111,7 +133,15 @@ module pixel_feeder (
     // frame at once. The old open frame, if processed, returns its credit.
     assign credit_take    = opens & run & !pixel_last;
     assign credit_abandon = frame_processed & (opens | (continues & pixel_last & !final_beat));
-    assign held_next      = held + {1'b0, credit_take} - {1'b0, credit_abandon} - {1'b0, frame_sent};
+
+    always_comb begin
+        case ({credit_take, credit_abandon, frame_sent})
+            3'b100:                 held_next = held_up;
+            3'b010, 3'b001, 3'b111: held_next = held_down;
+            3'b011:                 held_next = held_down_two;
+            default:                held_next = held;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -294,5 +324,25 @@ module pixel_feeder (
         else if (count_frame)
             frame_count <= frame_count + 16'd1;
     end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Count steps of the pixel feeder
+// ---------------------------------------------------------------------------
+
+module feeder_steps (
+    input  logic [7:0] beat_index,
+    input  logic [1:0] held,
+    output logic [7:0] beat_step,
+    output logic [1:0] held_up,
+    output logic [1:0] held_down,
+    output logic [1:0] held_down_two
+);
+
+    assign beat_step     = beat_index + 8'd1;
+    assign held_up       = held + 2'd1;
+    assign held_down     = held - 2'd1;
+    assign held_down_two = held - 2'd2;
 
 endmodule
