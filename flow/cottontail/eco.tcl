@@ -224,9 +224,11 @@ if {!$clean} {
     # connections: the fifth round of release build 4 moved two port
     # registers between leaves and inserted nothing, and crashed in the same
     # place. Without a new cell the changed nets wait for repair_design.
+    # The last round's antenna diodes are made in the database and start
+    # nothing either, so they do not count.
     set inserted 0
     foreach inst [$block getInsts] {
-        if {![dict exists $start_masters [$inst getName]]} {
+        if {![dict exists $start_masters [$inst getName]] && ![string match eco_antenna_* [$inst getName]]} {
             set inserted 1
             break
         }
