@@ -758,11 +758,13 @@ register file unmasked, since a read taken or a response retired inside
 the reset leaves no state that the pins show after the synchronized reset
 acts. No run checks those three masks.
 
-The sign-off mutants check, with its default draw, left three survivors
-on this RTL, which the table below gives. Two change an output for inputs
-that a frame can reach, and the datapath vectors now reach them, so the
-check catches both in run ``corners`` (30 of 30 mutants caught at each
-level). The third changes no output, which four SymbiYosys proofs
+The sign-off mutants check, with its default draw, left three survivors,
+which the table below gives by their numbers in the draw on this RTL (the
+top's numbers moved by one when the reset masks and the feeder's count
+steps were added). Two change an output for inputs that a frame can
+reach, and the datapath vectors now reach them, so the check catches both
+in run ``corners`` (30 of 30 mutants caught at each level, top run 34 and
+tile run 17). The third changes no output, which four SymbiYosys proofs
 (``make formal``) show from a start of zeros, with ``scan_en`` and
 ``test_mode`` at 0 and the reset length of 8.2. The check cannot prove
 this itself and still reports that mutant as survived (19 of 20 control
@@ -771,7 +773,7 @@ mutants caught at the top).
 ========== ============================ ===================================== =============================
 mutant     change                       answer                                checked by
 ========== ============================ ===================================== =============================
-top 19     zero test of operand b in    a west sum of -2^-20 against a zero   run ``corners``,
+top 20     zero test of operand b in    a west sum of -2^-20 against a zero   run ``corners``,
            ``u_tree.g_second[1]``       east sum comes out as 0x12BFF instead ``bench_tree_zero_eight``
            takes exponent 8 for 0       of 0x12C00. The datapath case holds
                                         this sum alone in every coefficient
@@ -783,7 +785,7 @@ tile 13    count-12 constant of the     a count of 12 (pixel 2048 at +1.0     ru
                                         A frame now takes at most one adder
                                         item of each stage and count for a
                                         coefficient
-top 94     ``u_weights.capture_enable`` no output changes. An SRAM output     ``make formal``,
+top 95     ``u_weights.capture_enable`` no output changes. An SRAM output     ``make formal``,
            stuck at 1                   changes only at a read, which the     ``make formal-cases``
                                         original captures at the next edge.
                                         The capture registers of the two

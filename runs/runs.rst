@@ -472,3 +472,53 @@ with the record that describes it.
      - 0
      - 466,950 um2
      - top_15_release_build_12
+   * - top trial
+     - c105997, make signoff
+     - GDS through four ECO rounds (FAIL: setup -0.220 ns at the feeder from ``pixel_first``; the fifth round crashed, no sign-off run)
+     - -0.220
+     - -0.871
+     - +0.069
+     - 0
+     - --
+     - --
+     - top_16_release_build_13
+   * - tile 17
+     - fdc762b, make signoff
+     - GDS (release build 3's layout), views, sign-off (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_16_release_build_13
+   * - top 34
+     - fdc762b, make signoff
+     - GDS, five ECO rounds, sign-off (PASS)
+     - +0.121
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 474,328 um2
+     - top_16_release_build_13
+   * - tile 18
+     - fdc762b, on release build 13's layout
+     - ``--release`` (PASS)
+     - +0.249
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 121,333 um2
+     - top_16_release_build_13
+   * - top 35
+     - fdc762b, on release build 13's layout
+     - ``--release`` (PASS)
+     - +0.121
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 474,328 um2
+     - top_16_release_build_13
