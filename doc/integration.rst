@@ -42,35 +42,32 @@ the SPEF names, so that each net's RC tree stays whole when the two are
 read together.
 
 Every figure below names the run that made it. Most are from release build
-11 (Cottontail-CMP release build 11, make signoff), which is tile run 13
-and top run 30 at commit 6100529, and the others name their own run.
-Release build 11 gave SIGNOFF PASS at both levels, and every project check
+13 (Cottontail-CMP release build 13, make signoff), which is tile run 17
+and top run 34 at commit fdc762b, and the others name their own run.
+Release build 13 gave SIGNOFF PASS at both levels, and every project check
 of ``make signoff`` passed, the strict antenna check of both GDS files
-included (section 7.1). Figures from the flow's extraction or from the
-abstract views are estimates and are marked so. Release build 12
-(Cottontail-CMP release build 12, make signoff) built the same layout
-again, byte for byte in every database.
+included (section 7.1). The tile's layout was not changed, and its
+sign-off figures are those of release build 11 (tile run 13) to the last
+digit. Figures from the flow's extraction or from the abstract views are
+estimates and are marked so.
 
-The hand-off of release build 11 is release 1.2, which replaces release
-1.1 (the hand-off of release build 9) and release 1.0 (the hand-off of
-release build 3). Release 1.2 was made by the current flow and holds the
-views of the table above. Its Liberty views were written on sign-off's
-extraction of the final layout, its netlist keeps the antenna diodes, and
-its two SPEF files are sign-off's extraction. ``make check-handoff``
-passed on it at both corners.
+The hand-off of release build 13 is release 1.3, which replaces release
+1.2 (the hand-off of release build 11). Release 1.3 was made by the
+current flow and holds the views of the table above. Its Liberty views
+were written on sign-off's extraction of the final layout, its netlist
+keeps the antenna diodes, and its two SPEF files are sign-off's
+extraction. ``make check-handoff`` passed on it at both corners.
 
-Release 1.1 holds the same views, but its SRAM inputs carry no antenna
-diode, and the strict antenna check of its top marked two SRAM
-address inputs over the check's tolerance (release build 9). Release 1.0
-differs from release 1.2 in three ways. Its Liberty views were
-written on the flow's nominal extraction at both corners, which gave the
-tile's views up to 59 ps too little clock-to-output at the slow corner and
-up to 23 ps too much at the fast corner, and the top's views were written
-the same way. It carried the flow's nominal SPEF (``6_final.spef``) and
-the flow's netlist without antenna diodes (``6_final.v``). Its LEF gave no
-antenna areas. The clock tree of release build 11 differs from those of
-release builds 3 and 9, so the clock figures below must not be used with
-release 1.0 or 1.1.
+Release 1.2, like releases 1.1 and 1.0 before it, has a fault that
+release 1.3 mends. In the two ``clk`` edges after ``rst_n`` fell, or the
+two ``aclk`` edges after ``aresetn`` fell, the feeder, the accumulator and
+the register file took transfers that the port had refused, and a refused
+weight write could land in an SRAM. Release 1.1 (release build 9) also
+lacks the antenna diodes at the SRAM inputs, and release 1.0 (release
+build 3) carried Liberty views, a SPEF and a netlist from the flow's
+nominal extraction and a LEF without antenna areas. The top's layout and
+clock tree differ from release to release, so the clock figures below
+hold for release 1.3 only.
 
 2 Clocks
 ========
@@ -102,40 +99,39 @@ edge, ``aclk`` at x = 1,588.22 um and ``clk`` at x = 1,590.14 um.
 -------------------
 
 The table below gives the clock arrivals at the block's registers in the
-final layout of release build 11, with the sg13g2_buf_4 driver of the
+final layout of release build 13, with the sg13g2_buf_4 driver of the
 constraints at each clock pin and 5% derates. They come from the project's
-clock tree report, which in this build read sign-off's extraction of the
-final layout rather than the flow's. The port budgets of section 3 count
-from the register nearest the mean arrival, which the sign-off run of
-release build 11 takes on its own extraction at 2.686 ns (``clk``) and
-3.248 ns (``aclk``) at the slow corner and 1.163 and 1.304 ns at the fast
-corner.
+clock tree report, which reads sign-off's extraction of the final layout
+rather than the flow's. The port budgets of section 3 count from the
+register nearest the mean arrival, which the sign-off run of release build
+13 takes on its own extraction at 2.883 ns (``clk``) and 3.057 ns
+(``aclk``) at the slow corner and 1.259 and 1.261 ns at the fast corner.
 
 ================================== ========================= =========================
 sinks                              slow, max rise            fast, min rise
 ================================== ========================= =========================
-``clk`` registers (2,523)          2.652 to 3.200 ns,        1.044 to 1.288 ns,
-                                   mean 2.820 ns             mean 1.105 ns
-``aclk`` registers (164)           3.346 to 3.459 ns,        1.210 to 1.258 ns,
-                                   mean 3.410 ns             mean 1.239 ns
-``aclk`` mean against ``clk`` mean +0.590 ns                 +0.134 ns
-SRAM clock pins (8)                1.980 to 2.121 ns         0.778 to 0.850 ns
-tile clock pins (4)                1.536 to 1.644 ns         0.597 to 0.641 ns
+``clk`` registers (2,523)          2.810 to 3.515 ns,        1.103 to 1.482 ns,
+                                   mean 3.027 ns             mean 1.197 ns
+``aclk`` registers (164)           3.146 to 3.251 ns,        1.171 to 1.214 ns,
+                                   mean 3.210 ns             mean 1.198 ns
+``aclk`` mean against ``clk`` mean +0.183 ns                 +0.002 ns
+SRAM clock pins (8)                2.220 to 2.636 ns         0.867 to 1.135 ns
+tile clock pins (4)                1.730 to 1.907 ns         0.676 to 0.769 ns
 ================================== ========================= =========================
 
-The SRAM clock pins lead the ``clk`` register mean by 0.769 ns at the
-slow corner and by 0.295 ns at the fast corner. At the slow corner the
-tile clock pins arrive 0.107 to 0.215 ns before their target of 1.751 ns,
+The SRAM clock pins lead the ``clk`` register mean by 0.613 ns at the
+slow corner and by 0.207 ns at the fast corner. At the slow corner the
+tile clock pins arrive 0.050 to 0.227 ns before their target of 1.958 ns,
 which is the ``clk`` register mean less the tile's max_clock_tree_path of
 1.069 ns.
 
-The ``aclk`` registers see their clock 0.590 ns after the ``clk``
-registers at the slow corner and 0.134 ns after them at the fast corner.
-The read data from ``clk`` into ``s_axi_rdata`` needs that lead, and the
-specification gives the slack of each crossing (Cottontail-CMP block
-specification, section 12). With ``aclk`` up to 0.2 ns late at its
-pin as well, the two arrive up to about 0.79 ns apart at the slow
-corner.
+The ``aclk`` registers see their clock 0.183 ns after the ``clk``
+registers at the slow corner and 0.002 ns after them at the fast corner.
+The read data from ``clk`` into ``s_axi_rdata`` takes most of its setup
+slack from that lead, and the specification gives the slack of each
+crossing (Cottontail-CMP block specification, section 12). With ``aclk``
+up to 0.2 ns late at its pin as well, the two arrive up to about 0.38 ns
+apart at the slow corner.
 
 The Liberty views give each clock pin's min_clock_tree_path and
 max_clock_tree_path as the earliest and the latest arrival at the top's
@@ -151,18 +147,18 @@ flip-flops, which lie behind the tiles' own views. OpenROAD's
 write_timing_model had written other values, which the view script
 replaces. In release build 3 they gave ``clk`` at the fast corner a
 maximum of 0.923 ns below a minimum of 1.066 ns, and a minimum near the
-SRAM clock pins. These values were not read again for release builds 9
-and 11. ``make check-handoff`` compares the view's values with the routed
-top's own arrivals, measured again in a session of its own, and found
-them equal to within 0.1 ps at both corners in release build 11. The
-table below gives the rise values of release 1.2 (release build 11).
+SRAM clock pins. These values were not read again in later builds.
+``make check-handoff`` compares the view's values with the routed top's
+own arrivals, measured again in a session of its own, and found them
+equal to within 0.1 ps at both corners in release build 13. The table
+below gives the rise values of release 1.3 (release build 13).
 
 ========= ============= ============= ============= ============= ===========
 pin       slow min      slow max      fast min      fast max      pin cap,
                                                                   slow
 ========= ============= ============= ============= ============= ===========
-``clk``   2.117 ns      2.888 ns      0.965 ns      1.336 ns      0.188 pF
-``aclk``  2.972 ns      3.398 ns      1.194 ns      1.373 ns      0.021 pF
+``clk``   2.215 ns      3.154 ns      1.011 ns      1.537 ns      0.231 pF
+``aclk``  2.800 ns      3.199 ns      1.157 ns      1.326 ns      0.016 pF
 ========= ============= ============= ============= ============= ===========
 
 3 Port budgets
@@ -267,11 +263,11 @@ simulation starts in shift mode.
 
 Every flop of the block is a scan flop, and no chain mixes the two clocks.
 The chains shift at 40 ns with both clocks in phase. The table below gives
-their lengths in release build 11. The top's chains are those of the scan
+their lengths in release build 13. The top's chains are those of the scan
 trace of its final layout, and the tile's chains were traced in the final
 netlists of the top and the tile by the chain trace of the scan shift
 simulation, which agrees on the top's chains. The scan shift simulation
-passed on the final netlists of both levels of release build 11.
+passed on the final netlists of both levels of release build 13.
 
 ========= ======== ========================= =================================
 chain     clock    flops                     contents
@@ -293,7 +289,7 @@ The longest chain is 421 flops.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south.
-The table below gives them from the hand-off LEF of release build 11.
+The table below gives them from the hand-off LEF of release build 13.
 
 ====== ========== ======= ======== ============== ===============================
 net    layer      width   pitch    first strap    straps
@@ -306,7 +302,7 @@ VSS    TopMetal1  4 um    50.4 um  x = 10.88 um   51 west of the notch, 12 above
 ====== ========== ======= ======== ============== ===============================
 
 TopMetal2 holds no shape of the block (checked on the GDS of release
-build 11), and the chip's own TopMetal2 grid crosses the straps and feeds
+build 13), and the chip's own TopMetal2 grid crosses the straps and feeds
 them through TopVia2. The kit's rule TM2.bR requires 5.0 um between TopMetal2
 lines where one of them is wider than 5.0 um and they run in parallel for
 more than 50 um. TM2.bR is a recommended rule, which the kit's deck checks
@@ -324,14 +320,14 @@ analysis puts ideal supplies on every TopMetal1 strap, so the 3% counts
 from the straps, and the specification leaves no share to the chip's grid.
 Any drop in the chip's grid above the straps comes on top of the figures
 in the table below, which the IR split check gave on the sign-off runs of
-release build 11 at the typical corner (1.20 V). Each total is summed
+release build 13 at the typical corner (1.20 V). Each total is summed
 before rounding.
 
 ====== ========== ========== ========== ==========
 rail   tile       top        total      limit
 ====== ========== ========== ========== ==========
-VDD    0.044%     0.058%     0.102%     3.0%
-VSS    0.032%     0.041%     0.073%     3.0%
+VDD    0.044%     0.035%     0.079%     3.0%
+VSS    0.032%     0.041%     0.074%     3.0%
 ====== ========== ========== ========== ==========
 
 7 Outline and notch
@@ -351,7 +347,7 @@ which fails if any shape of the block reaches into the notch beyond the
 overhang below, or if the copy differs from the flow's GDS in anything
 but the boundary). NWell and pSD of the cells in the last column reach
 into the notch along x = 2,544 um, by no more than 0.24 um in the hand-off
-GDS of release build 11. The pSD reach of 0.07 um is release build 3's
+GDS of release build 13. The pSD reach of 0.07 um is release build 3's
 figure and was not measured again. The chip's shapes in the notch must
 keep the kit's well and implant spacing from that edge.
 
@@ -365,36 +361,31 @@ and the diffusion area of every cell output and antenna diode there
 check and repair must use them on the nets that reach the block. The
 areas leave out the block's own metal between a pin and its gates, which
 added a cumulative ratio of about 5 to 40 at the tile's inputs in the
-strict antenna check of release build 3's top (not measured again for
-release builds 9 and 11), so the chip's repair should keep a margin on
-the block's inputs. The areas stand on the pin's own layer, although many
-gates join their pin's net only on a higher layer inside the block (in the
-tile, 72 of 126 inputs). A checker that counts such a gate from the pin's
-layer up reads too low a ratio on a net that has gates of its own as well:
-OpenROAD read 128.7 at Metal4 on the top's net ``weight_even[182]``, where
-the strict antenna check read 255.5, because it shared the ratio with the
-tile's gate that joins on Metal5. The top's own pins were not analysed in
-this way. The four address inputs ``s_axi_araddr[1:0]`` and
-``s_axi_awaddr[1:0]`` reach no gate and carry no area.
+strict antenna check of release build 3's top (not measured again
+since), so the chip's repair should keep a margin on the block's inputs.
+The areas stand on the pin's own layer, although many gates join their
+pin's net only on a higher layer inside the block (in the tile, 72 of 126
+inputs). A checker that counts such a gate from the pin's layer up reads
+too low a ratio on a net that has gates of its own as well: in release
+build 11, OpenROAD read 128.7 at Metal4 on the top's net
+``weight_even[182]``, where the strict antenna check read 255.5, because
+it shared the ratio with the tile's gate that joins on Metal5. The top's
+own pins were not analysed in this way. The four address inputs
+``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` reach no gate and carry
+no area.
 
 Inside the block, each tile pin, each gate that an SRAM output drives and
 each SRAM input that is not tied gets an antenna diode beside its pin
 before the global route. The last ECO round then puts a diode beside each
 gate that the project's strict antenna deck marks on the layout before
-it. In release build 11 the deck marked the two gate shapes of
-``u_weights/g_row[0].u_row/_0803_`` (sg13g2_nand2b_1) on the fourth
-round's layout, and the last round added the two diodes in the table
-below, one on each input net of that cell.
-
-===================== ==========================================
-diode                 net
-===================== ==========================================
-``eco_antenna_eco_0`` ``u_weights/g_row[0].u_row/net11974``
-``eco_antenna_eco_1`` ``weight_even[182]``
-===================== ==========================================
+it. In release build 13 the deck marked no gate on the fourth round's
+layout, so the last round added no diode. In release build 11 it had
+marked the two gate shapes of ``u_weights/g_row[0].u_row/_0803_``
+(sg13g2_nand2b_1), and that round put a diode on each input net of the
+cell.
 
 Sign-off's own antenna check found no net over a rule at either level of
-release build 11. The project's strict antenna check, which holds each
+release build 13. The project's strict antenna check, which holds each
 gate to the rule's cumulative ratio of 200 and tolerates up to 220,
 marked no gate in the GDS of the tile or of the top.
 

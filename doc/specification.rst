@@ -175,7 +175,7 @@ open frame                                and the beat opens a new
                                           closed
 beat without ``pixel_first`` while no     accepted and dropped         STRAY_BEAT
 frame is open
-beat 255 without ``pixel_first`` or        the frame completes normally MISSING_LAST
+beat 255 without ``pixel_first`` or       the frame completes normally MISSING_LAST
 ``pixel_last``
 ========================================= ============================ ==============
 
@@ -474,7 +474,8 @@ even gate, which sees the clock early (section 12), too late.
 The lane count L is the number of multipliers in a tile. The plan's rule
 keeps L = 8 unless the tile at L = 8 lies much further from its planned
 13,000 cells than a tile at L = 4 would. The table below gives the counts
-of the synthesis of each level (tile runs, run 5, and top runs, run 30).
+of the synthesis of each level in release build 13 (tile run 17 and top
+run 34).
 The third column leaves out buffers, and for the tile its six tie cells
 as well. The top's counts leave out its eight SRAMs and four tiles.
 
@@ -484,7 +485,7 @@ level               cells        without       note
 =================== ============ ============= ===========================
 tile, L = 8         8,490        8,232         416 flops
 tile, L = 4         about 4,600  --            estimate from the unit areas
-top, without tiles  18,469       17,762        2,687 flops
+top, without tiles  18,603       17,927        2,687 flops
 =================== ============ ============= ===========================
 
 The estimate for L = 4 keeps four of the eight multipliers (6,100 um2
@@ -573,8 +574,8 @@ corner, because the SRAM inputs need 0.85 to 1.08 ns of hold there and the
 early clock turns that into setup margin on the read path. Each tile's
 clock pin is driven early by the tile's own insertion delay, so that the
 tile registers and the top registers that face them see the same edge.
-``aclk`` has a small tree in the register file's region. It arrives no
-earlier than the ``clk`` registers that it exchanges data with.
+``aclk`` has a small tree in the register file's region, delayed at its
+root so that its mean arrival is not before the ``clk`` register mean.
 
 The tree builder takes each macro's insertion delay from its Liberty clock
 tree path. The tile's view gives its own, and the flow's copies of the SRAM
@@ -582,16 +583,17 @@ views give A_CLK 0.8 ns, so that both are clocked early by the builder
 itself. The ``aclk`` tree is delayed at its root by a chain of buffers,
 which are added while its mean arrival is more than 0.05 ns before that of
 the ``clk`` registers with placement parasitics. The table below gives the
-mean late arrivals at the slow corner after the tree was built in top run
-15, with placement parasitics, so the figures are estimates.
+mean late arrivals at the slow corner after the chain was built and
+legalized in top run 34 (release build 13), with placement parasitics, so
+the figures are estimates.
 
 ==================== ======= ============== ==================================
 sinks                pins    mean arrival   against the ``clk`` registers
 ==================== ======= ============== ==================================
-``clk`` registers    2,360   2.60 ns        --
-``aclk`` registers   164     2.78 ns        0.18 ns later
-SRAM A_CLK           8       1.75 ns        0.84 ns earlier
-tile ``clk``         4       1.41 ns        1.19 ns earlier
+``clk`` registers    2,523   2.91 ns        --
+``aclk`` registers   164     3.16 ns        0.25 ns later
+SRAM A_CLK           8       2.16 ns        0.75 ns earlier
+tile ``clk``         4       1.78 ns        1.13 ns earlier
 ==================== ======= ============== ==================================
 
 Clock gates sit high in the tree and see the clock up to 1.3 ns before
@@ -599,21 +601,22 @@ their registers, so an enable that starts at a pin has that much less
 time.
 
 The final layout lands ``aclk`` later than the chain aims at, because
-legalization spreads the chain's buffers over about 60 um and the repair
-and the route add delay. In top run 30 the ``aclk`` registers see their
-clock 0.590 ns after the ``clk`` register mean at the slow corner and
-0.134 ns after it at the fast corner. The crossing that this helps is
-the tightest one, the read data from ``clk`` registers into
+legalization spreads the chain's buffers (18 in top run 34) over about
+30 um. On sign-off's extraction of top run 34 the ``aclk`` registers see
+their clock 0.183 ns after the ``clk`` register mean at the slow corner
+and 0.002 ns after it at the fast corner. The crossing that this helps
+is the tightest one, the read data from ``clk`` registers into
 ``s_axi_rdata``. The table below gives the least slack of each crossing
-on sign-off's extraction of top run 30 in functional mode. Balanced
-trees would take about 0.59 ns from the first row's setup slack and
-about 0.13 ns from the last row's hold slack, and both would then fail.
+on sign-off's extraction of top run 34 in functional mode. Balanced
+trees would take about 0.18 ns from the first row's setup slack, which
+would leave about +0.03 ns, and would leave the hold slacks nearly as
+they are.
 
 =========================== ==================== ====================
 crossing                    setup, slow corner   hold, fast corner
 =========================== ==================== ====================
-``clk`` to ``aclk``         +0.161 ns            +0.089 ns
-``aclk`` to ``clk``         +2.500 ns            +0.103 ns
+``clk`` to ``aclk``         +0.209 ns            +0.137 ns
+``aclk`` to ``clk``         +2.536 ns            +0.100 ns
 =========================== ==================== ====================
 
 13 Power grid
