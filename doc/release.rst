@@ -28,10 +28,16 @@ make signoff), tile run 17 and top run 34.
   sign-off had recorded their figures.
 - ``make handoff``, ``make check-handoff``, ``make test-handoff-check``
   and ``make flat-test`` were run in the same folder after ``make
-  signoff``, at fdc762b. No flow stage before the views ran again.
+  signoff``, at fdc762b, and ``make handoff`` and ``make check-handoff``
+  once more at 6fc6fc0, whose specification, interface and integration
+  notes are the release's, so that the hand-off folder carries them
+  (check-handoff passed again with the same figures). No flow stage
+  before the views ran again, and the final database is unchanged (sha1
+  0f510778f0).
 - The release commit differs from fdc762b in the run records, the
-  README, the specification's sizing, clock and verification figures,
-  the integration notes, the proofs' README and this note only.
+  README, the specification's sizing, clock and verification figures and
+  the column alignment of one of its tables, the integration notes, the
+  proofs' README and this note only.
 
 2 Verdicts
 ==========

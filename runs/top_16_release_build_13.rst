@@ -230,8 +230,10 @@ to 0.2 ns gave::
     flat-timing: 0 setup and 0 hold violating endpoints, 8 tile port budgets missed, in 1 sessions
     flat-timing: FAIL (FLAT_FAIL_ON_MISS=0 reports misses without failing)
 
-CI of a clean clone of fdc762b with an empty HOME passed in 957 s while
-this build ran beside it.
+``make handoff`` and ``make check-handoff`` were run once more at 6fc6fc0,
+whose documents are the release's, with the same check figures and the
+same final database (sha1 0f510778f0). CI of a clean clone of fdc762b with
+an empty HOME passed in 957 s while this build ran beside it.
 
 4 Not run or not checked
 ========================
